@@ -1,0 +1,207 @@
+Hardwood-QSC specification
+==========================
+
+Hardwood-QSC caches the 64-bit state words of the 16K most active of 128K egress queues for a switch traffic manager. Four update engines send read, enqueue and dequeue requests on four ports; the block steers each request by queue ID to one of eight slices, applies it to the cached word and answers with the old pointer and status. Misses are filled over a credit link from the queue-state memory controller, and dirty evictions are written back over the same link. The block is built in ASAP7 at 1.0 GHz as one top level (qsc_top) holding eight copies of one hardened partition (qsc_slice), with 80 fakeram_256x64 macros. Ports, formats, registers and ordering are given in the interface note.
+
+Sizes and parameters
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - slices
+     - 8, selected by qid[2:0]
+     - one request a cycle into each slice, four a cycle in total on hits
+   * - banks a slice
+     - 2, selected by qid[3]
+     - a single-port macro reads in one cycle and writes in the next
+   * - sets a bank, ways
+     - 256, 4
+     - 8 x 2 x 256 x 4 = 16,384 cached queues
+   * - bank queue depth
+     - 8 a bank
+     - covers the five-cycle credit round trip between slice and crossbar
+   * - miss entries
+     - 8 a slice
+     - 64 in the block, above the link's bandwidth-delay product
+   * - parking slots
+     - 16 a slice
+     - two waiting updates for every miss entry
+   * - write-back buffer
+     - 16 entries a slice (parameter WB_DEPTH, 8 to 32)
+     - set from the first synthesis, see runs/
+   * - slice link queue
+     - 4 messages in the slice, 2 at the link unit
+     - one FIFO a slice keeps link order
+   * - response queue
+     - 8 entries a slice at the port end
+     - covers the response credit round trip
+   * - fill buffer
+     - 8 fills in the link unit
+     - one fill credit an entry
+
+Top level
+---------
+
+Each update port has an ingress register with a two-entry skid buffer at the west edge. The head request of a port is decoded by qid[2:0] and offered to that slice's round-robin 4:1 arbiter. The arbiter grants one request a cycle to a slice against the credits that the slice has granted, and the winner is registered at the middle of the spine and again at the slice input. A port whose head waits for a busy slice holds the requests behind it.
+
+Each slice answers into its own response queue at the port end of the spine. The slice holds credits for that queue (8 at reset) and issues an operation that will answer only while it holds one, so stage W never waits. Each port takes one response a cycle from the heads of the eight queues whose heads are its own, round robin, into a two-entry output buffer. A port that holds rsp_ready low blocks the queues whose heads are its own.
+
+The link unit at the east edge takes one message a cycle from the slices' link queues, round robin, while it holds message credits. Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. The slice always takes a fill, because each open miss entry owns a data slot.
+
+The AXI4-Lite block runs on clk_cfg. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. The statistics counters and the BIST controller run on clk_core. Paths between clk_cfg and clk_core are synchronous and timed with one clk_core period each way, so no synchronizer sits between them.
+
+Slice pipeline
+--------------
+
+A bank reads on one parity of a free-running slot bit and writes on the other: bank 0 reads in even cycles and writes in odd ones, bank 1 the opposite. Every operation of a bank passes four stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - I
+     - pick the operation for this cycle's read bank, drive the tag and data macro addresses (read)
+   * - RC
+     - tag word and four data ways arrive, tag-word forward, tag compare, miss-entry and write-back-buffer look-up, effective ranks, victim pick, new tag word, open a miss entry, push the victim, park
+   * - U
+     - data forward, count and pointer update, parity, response
+   * - W
+     - write the data way and the tag word, send the response
+
+The macro samples the read address at the end of I and the write data at the end of W, three cycles later, which always falls in a write slot of the same bank.
+
+Issue priority, for the bank whose read slot it is: tag initialisation (takes every slot while it runs), fill install, replay of the oldest ready parked update, forced scrub, the head of the bank queue, then an unforced scrub. An operation that may answer (a replay or a new request) issues only while the slice holds a response credit; one that parks in RC gives its credit back.
+
+The miss-entry and write-back-buffer look-ups are made in RC on the registered state, in parallel with the macro access, so every change made at the end of the previous RC is seen. They are off the critical path, which runs from the macros through the tag compare and way select.
+
+Forwards
+~~~~~~~~
+
+Same-bank operations issue at least two cycles apart, so the operation ahead of an operation in RC is in W and writes one cycle after the later one has read.
+
+- Tag word: the new tag word of the operation in W replaces the read tag word in RC when bank and set match. The whole word is taken, because a different queue in the same set still changes ranks, dirty bits and fill-pending flags. Matching on way as well would lose a neighbour's dirty bit.
+- Data word: each bank holds its last written data word, with set and way, for one cycle after W. Stage U selects it when set and hit way match. A dirty victim in RC takes the data word of the operation in W when set and way match, so a victim is never written back without the update just made to it.
+
+The data forward select and the count add sit together in U and close in one cycle.
+
+Tag word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11w+4 : 11w
+     - tag of way w (w = 0 to 3)
+   * - 11w+5
+     - valid
+   * - 11w+6
+     - dirty
+   * - 11w+10 : 11w+7
+     - rank
+   * - 47:44
+     - fill pending, one bit a way
+   * - 55:48
+     - epoch stamp
+   * - 63:56
+     - zero
+
+A hit is a tag match with valid set. Every operation that reads a set writes its tag word back with the current epoch stamp, after shifting each rank right by the number of epochs since the stamp (at most four). A hit adds one to the rank of its way, up to 15.
+
+Victim pick: among ways that are neither fill pending nor held by an installed miss entry, an invalid way first, else the lowest effective rank, ties to the lowest way number.
+
+Misses
+~~~~~~
+
+A miss entry holds the queue (bank, set, tag), its way, a 64-bit data slot and a state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - WAIT_WAY
+     - the set had no victim; the owner update waits for an install or a close in the set
+   * - REQUEST
+     - the way is reserved, the fill request is not yet sent
+   * - SENT
+     - the fill request has left for the link
+   * - FILLED
+     - the data slot holds the word; the install is due
+   * - INSTALLED
+     - the word is in its way; waiting updates replay
+
+An update in RC whose queue has an open entry parks behind it. An update that misses with no open entry opens one and parks as the entry's owner. With a victim, the same tag write marks the way fill pending and clears its valid and dirty bits, and sets its tag to the new queue, so no request can hit the old queue in that way while the fill is pending. A valid dirty victim is pushed into the write-back buffer. If the missing queue has an unsent entry in the write-back buffer, the entry is FILLED at once from that word; otherwise it is REQUEST. Without a victim the entry opens in WAIT_WAY.
+
+Fill requests and write-backs leave through one FIFO in the slice, fill requests first when both wait. A fill is matched with the SENT entry of its queue and stores its word (FILLED). The install is an operation: it writes the word into its way with valid set, dirty clear and rank zero, clears the fill-pending flag, and moves the entry to INSTALLED at the end of its RC.
+
+Parked updates are kept in acceptance order. An update is ready when its entry is INSTALLED, or when it is the owner of a WAIT_WAY entry and an install or a close has happened in its set since it last tried. The oldest ready update of the read bank replays first. A replay of an INSTALLED entry hits, because the way is held until the entry closes, and it leaves the parking slots when it issues. A WAIT_WAY owner stays parked while it tries: it either finds a victim (the entry moves on as above) or waits again. Later updates of the same queue wait behind their entry, so they can never pass it.
+
+An entry closes once it is INSTALLED, no parked update names it, and the update in RC is not parking on it.
+
+A new update for a queue whose only open entry is INSTALLED also parks, and replays at once, so it cannot pass waiting updates of its queue.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+A dirty victim replaces the word of an unsent entry of the same queue, else takes a free entry. Entries drain into the slice link FIFO in the order in which they were first written. An entry that drains in the cycle in which its queue is pushed again is not reused: the push takes a free entry.
+
+Credits
+~~~~~~~
+
+The slice grants one request credit a cycle to the crossbar only while, with pending counting credits granted and unused, requests in the bank queues and new requests in I and RC:
+
+- credits granted and unused plus the fuller bank queue stay below the bank queue depth,
+- pending stays below the free miss entries and below the free parking slots,
+- pending plus the WAIT_WAY entries stays below the free write-back entries.
+
+So every update that reaches RC finds a miss entry, a parking slot and a write-back slot, and the pipeline never stalls. A parked update keeps its entry, and a WAIT_WAY owner keeps its write-back slot, until they are used. No credit is granted during reset, tag initialisation or BIST.
+
+Ranks, epochs and scrubbing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice counts epochs with an 8-bit counter that advances every EPOCH_INTERVAL cycles (at least 1,024). Each bank has a scrubber that requests one set every 256 cycles, in set order. A scrub operation reads the tag word, shifts the ranks and writes it back with the current stamp. It takes an idle read slot, and is forced ahead of new requests once it has waited 128 cycles. Every set is thus rewritten at least every 65,536 cycles, so no stamp ages past 64 epochs and the 8-bit stamp never wraps. Scrubbing costs at most one slot in 256 under full load.
+
+Tag initialisation
+~~~~~~~~~~~~~~~~~~
+
+After a core reset and after each BIST run, each bank writes an all-zero tag word to its 256 sets, one in each write slot, in 512 cycles. No credit is granted until both banks finish.
+
+SRAM collars and BIST
+~~~~~~~~~~~~~~~~~~~~~
+
+Every macro sits behind a collar, which selects the BIST bus while bist_en is high and compares read data with the expected pattern one cycle after a read with bist_cmp set. A mismatch sets the slice's sticky bist_fail, which bist_clear clears. The BIST bus is registered once at the slice edge.
+
+Link interface
+~~~~~~~~~~~~~~
+
+The slice's link FIFO sends one message a cycle against credits from its link-unit queue (2 at reset). Slice messages carry qid[16:3]; the link unit adds the slice number.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - clk_core
+     - 1.0 ns
+     - input port
+   * - clk_cfg
+     - 2.0 ns
+     - input port, divided from clk_core outside the block, rising edges aligned with clk_core
+   * - scan shift
+     - 10 ns
+     - clk_core and clk_cfg driven by the tester
+
+rst_core_n and rst_cfg_n are asynchronous inputs, each synchronized by two flip-flops in its own domain. Logic uses synchronous resets, because the kit's scan flip-flops have no asynchronous reset. The slices receive the synchronized core reset through one more register at the top.
+
+Every flip-flop is on a scan chain, and every clock gate is the kit's integrated gate behind a wrapper, with its test enable on scan_en. The modes are func (test_mode and scan_en low) and shift (both high). Chains do not mix clocks.

@@ -1,0 +1,157 @@
+// Memory link: slice messages out against message credits, fills in against fill credits.
+module qsc_link_unit (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             credit_enable,   // fill credits may be granted
+  input  logic [7:0]       slice_valid,
+  input  logic [7:0][79:0] slice_data,      // {type, qid[16:3], word}
+  output logic [7:0]       slice_credit,
+  output logic             mem_req_valid,
+  output logic [95:0]      mem_req_data,
+  input  logic             mem_req_credit,
+  input  logic             mem_rsp_valid,
+  input  logic [95:0]      mem_rsp_data,
+  output logic             mem_rsp_credit,
+  output logic [7:0]       fill_valid,
+  output logic [77:0]      fill_data,       // {qid[16:3], word}
+  output logic             link_error       // one pulse for each dropped message
+);
+
+  logic [7:0]       queue_valid;
+  logic [7:0][79:0] queue_head;
+  logic [7:0]       send;
+  logic [7:0]       message_credits;    // granted by the controller, not yet used
+  logic [79:0]      send_data;
+  logic [2:0]       send_slice;
+  logic [1:0]       out_type;
+  logic [16:0]      out_qid;
+  logic [63:0]      out_word;
+  logic             message_bad;
+  logic             fill_pending;
+  logic [81:0]      fill_head;          // {bad, qid, word}
+  logic [3:0]       fill_credits_owed;
+  logic             credit_grant;
+
+  // LINK QUEUES
+  for (genvar s = 0; s < 8; s++) begin : g_slice
+    qsc_fifo #(
+      .POINTER_BITS(1),
+      .WIDTH(80)
+    ) u_queue (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .push(slice_valid[s]),
+      .push_data(slice_data[s]),
+      .pop(send[s]),
+      .not_empty(queue_valid[s]),
+      .head(queue_head[s])
+    );
+  end
+
+  // QUEUE CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_credit <= '0;
+    end else begin
+      slice_credit <= send;
+    end
+  end
+
+  // MESSAGE PICK
+  qsc_round_robin #(
+    .WIDTH(8)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(queue_valid & {8{message_credits != '0}}),
+    .grant(send)
+  );
+
+  always_comb begin
+    send_data = '0;
+    send_slice = '0;
+    for (int s = 0; s < 8; s++) begin
+      send_data = send_data | ({80{send[s]}} & queue_head[s]);
+      send_slice = send_slice | ({3{send[s]}} & 3'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      message_credits <= '0;
+      mem_req_valid <= 1'b0;
+    end else begin
+      message_credits <= message_credits + 8'(mem_req_credit) - 8'(send != '0);
+      mem_req_valid <= send != '0;
+    end
+  end
+
+  // MESSAGE REGISTER
+  // The link unit adds the slice number as qid[2:0].
+  always_ff @(posedge clk) begin
+    out_type <= send_data[79:78];
+    out_qid <= {send_data[77:64], send_slice};
+    out_word <= send_data[63:0];
+  end
+
+  assign mem_req_data = {out_type, 13'd0, out_qid, out_word};
+
+  // FILL BUFFER
+  assign message_bad = mem_rsp_data[95:94] != 2'd3 || mem_rsp_data[93:81] != '0;
+
+  qsc_fifo #(
+    .POINTER_BITS(3),
+    .WIDTH(82)
+  ) u_fill_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .push(mem_rsp_valid),
+    .push_data({message_bad, mem_rsp_data[80:0]}),
+    .pop(fill_pending),
+    .not_empty(fill_pending),
+    .head(fill_head)
+  );
+
+  // FILL DISTRIBUTION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      link_error <= 1'b0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        fill_valid[s] <= fill_pending && !fill_head[81] && fill_head[66:64] == 3'(s);
+      end
+      link_error <= fill_pending && fill_head[81];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_data <= {fill_head[80:67], fill_head[63:0]};
+  end
+
+  // FILL CREDITS
+  // Every entry taken from the buffer, dropped or not, earns the controller one credit.
+  assign credit_grant = fill_credits_owed != '0 && credit_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_credits_owed <= 4'd8;
+      mem_rsp_credit <= 1'b0;
+    end else begin
+      fill_credits_owed <= fill_credits_owed + 4'(fill_pending) - 4'(credit_grant);
+      mem_rsp_credit <= credit_grant;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(mem_req_credit && message_credits == 8'hff));
+      assert (fill_credits_owed <= 4'd8);
+    end
+  end
+
+endmodule

@@ -1,0 +1,39 @@
+// Reset synchronizers of both clocks and the reset copies that leave the top.
+module qsc_reset_sync (
+  input  logic       clk_core,
+  input  logic       clk_cfg,
+  input  logic       rst_core_n,
+  input  logic       rst_cfg_n,
+  output logic       core_rst_n,   // top logic on clk_core
+  output logic [7:0] slice_rst_n,  // one register for each slice
+  output logic       cfg_rst_n,    // configuration registers on clk_cfg
+  output logic       axi_rst_n     // AXI4-Lite handshakes on clk_cfg
+);
+
+  // SYNCHRONIZERS
+  qsc_sync u_core_sync (
+    .clk(clk_core),
+    .d(rst_core_n),
+    .q(core_rst_n)
+  );
+
+  qsc_sync u_cfg_sync (
+    .clk(clk_cfg),
+    .d(rst_cfg_n),
+    .q(cfg_rst_n)
+  );
+
+  // SLICE RESET COPIES
+  always_ff @(posedge clk_core) begin
+    slice_rst_n <= {8{core_rst_n}};
+  end
+
+  // AXI4-LITE HOLD
+  // The clk_cfg side samples the core reset directly: both clocks come from one source.
+  // With the handshake logic leaving reset one edge later, the port stays closed for
+  // two clk_cfg cycles after both resets are released.
+  always_ff @(posedge clk_cfg) begin
+    axi_rst_n <= cfg_rst_n && core_rst_n;
+  end
+
+endmodule
