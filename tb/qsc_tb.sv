@@ -1,0 +1,1479 @@
+`timescale 1ns/1ps
+
+module qsc_tb;
+
+  import qsc_ref_pkg::*;
+  import qsc_tb_pkg::*;
+  import qsc_scoreboard_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns  = 1.0;
+  logic clk_core   = 1'b0;
+  logic clk_cfg    = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n  = 1'b0;
+  logic mem_rst_n  = 1'b0;   // controller end of the link
+
+  // DESIGN PORTS
+  logic [3:0]  req_valid;
+  logic [3:0]  req_ready;
+  logic [47:0] req_data [4];
+  logic [3:0]  rsp_valid;
+  logic [3:0]  rsp_ready;
+  logic [39:0] rsp_data [4];
+  logic        mem_req_valid;
+  logic [95:0] mem_req_data;
+  logic        mem_req_credit;
+  logic        mem_rsp_valid;
+  logic [95:0] mem_rsp_data;
+  logic        mem_rsp_credit;
+  logic        cfg_awvalid, cfg_awready;
+  logic [11:0] cfg_awaddr;
+  logic        cfg_wvalid, cfg_wready;
+  logic [31:0] cfg_wdata;
+  logic [3:0]  cfg_wstrb;
+  logic        cfg_bvalid, cfg_bready;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid, cfg_arready;
+  logic [11:0] cfg_araddr;
+  logic        cfg_rvalid, cfg_rready;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic [8:0]  scan_out;
+
+  qsc_top dut (
+    .clk_core       (clk_core),
+    .clk_cfg        (clk_cfg),
+    .rst_core_n     (rst_core_n),
+    .rst_cfg_n      (rst_cfg_n),
+    .upd0_req_valid (req_valid[0]),
+    .upd0_req_ready (req_ready[0]),
+    .upd0_req_data  (req_data[0]),
+    .upd0_rsp_valid (rsp_valid[0]),
+    .upd0_rsp_ready (rsp_ready[0]),
+    .upd0_rsp_data  (rsp_data[0]),
+    .upd1_req_valid (req_valid[1]),
+    .upd1_req_ready (req_ready[1]),
+    .upd1_req_data  (req_data[1]),
+    .upd1_rsp_valid (rsp_valid[1]),
+    .upd1_rsp_ready (rsp_ready[1]),
+    .upd1_rsp_data  (rsp_data[1]),
+    .upd2_req_valid (req_valid[2]),
+    .upd2_req_ready (req_ready[2]),
+    .upd2_req_data  (req_data[2]),
+    .upd2_rsp_valid (rsp_valid[2]),
+    .upd2_rsp_ready (rsp_ready[2]),
+    .upd2_rsp_data  (rsp_data[2]),
+    .upd3_req_valid (req_valid[3]),
+    .upd3_req_ready (req_ready[3]),
+    .upd3_req_data  (req_data[3]),
+    .upd3_rsp_valid (rsp_valid[3]),
+    .upd3_rsp_ready (rsp_ready[3]),
+    .upd3_rsp_data  (rsp_data[3]),
+    .mem_req_valid  (mem_req_valid),
+    .mem_req_data   (mem_req_data),
+    .mem_req_credit (mem_req_credit),
+    .mem_rsp_valid  (mem_rsp_valid),
+    .mem_rsp_data   (mem_rsp_data),
+    .mem_rsp_credit (mem_rsp_credit),
+    .cfg_awvalid    (cfg_awvalid),
+    .cfg_awready    (cfg_awready),
+    .cfg_awaddr     (cfg_awaddr),
+    .cfg_wvalid     (cfg_wvalid),
+    .cfg_wready     (cfg_wready),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_wstrb      (cfg_wstrb),
+    .cfg_bvalid     (cfg_bvalid),
+    .cfg_bready     (cfg_bready),
+    .cfg_bresp      (cfg_bresp),
+    .cfg_arvalid    (cfg_arvalid),
+    .cfg_arready    (cfg_arready),
+    .cfg_araddr     (cfg_araddr),
+    .cfg_rvalid     (cfg_rvalid),
+    .cfg_rready     (cfg_rready),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_rresp      (cfg_rresp),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (9'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ENGINES
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    qsc_upd_port #(.PORT(p)) u_port (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .req_valid (req_valid[p]),
+      .req_data  (req_data[p]),
+      .req_ready (req_ready[p]),
+      .rsp_valid (rsp_valid[p]),
+      .rsp_data  (rsp_data[p]),
+      .rsp_ready (rsp_ready[p])
+    );
+  end
+
+  qsc_mem_ctrl u_mem (
+    .clk         (clk_core),
+    .rst_n       (mem_rst_n),
+    .block_rst_n (rst_core_n),
+    .req_valid   (mem_req_valid),
+    .req_data    (mem_req_data),
+    .req_credit  (mem_req_credit),
+    .rsp_valid   (mem_rsp_valid),
+    .rsp_data    (mem_rsp_data),
+    .rsp_credit  (mem_rsp_credit)
+  );
+
+  qsc_axi_master u_axi (
+    .clk        (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .awvalid    (cfg_awvalid),
+    .awready    (cfg_awready),
+    .awaddr     (cfg_awaddr),
+    .wvalid     (cfg_wvalid),
+    .wready     (cfg_wready),
+    .wdata      (cfg_wdata),
+    .wstrb      (cfg_wstrb),
+    .bvalid     (cfg_bvalid),
+    .bready     (cfg_bready),
+    .bresp      (cfg_bresp),
+    .arvalid    (cfg_arvalid),
+    .arready    (cfg_arready),
+    .araddr     (cfg_araddr),
+    .rvalid     (cfg_rvalid),
+    .rready     (cfg_rready),
+    .rdata      (cfg_rdata),
+    .rresp      (cfg_rresp)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg  = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_cfg  = 1'b0;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  always @(negedge clk_core)
+    cycle++;
+
+  // OUTPUT MONITORS
+  int              core_reset_cycles = 0;
+  longint unsigned core_release_at   = 0;
+  longint unsigned ready_floor       = 0;     // no req_ready before this cycle
+  bit              ready_forbidden   = 1'b0;  // BIST running
+  int              link_run          = 0;
+  int              link_run_max      = 0;
+  longint unsigned run_limit         = 60000;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_reset_cycles++;
+    else
+      core_reset_cycles = 0;
+
+    if (checks_on) begin
+      if (core_reset_cycles > 6) begin
+        if (req_ready != 0)
+          fail($sformatf("req_ready %b during core reset", req_ready));
+        if (rsp_valid != 0)
+          fail($sformatf("rsp_valid %b during core reset", rsp_valid));
+      end
+      if (rst_core_n && cycle < ready_floor && req_ready != 0)
+        fail($sformatf("req_ready %b %0d cycles after core reset release, during tag initialisation",
+                       req_ready, cycle - core_release_at));
+      if (ready_forbidden && req_ready != 0)
+        fail($sformatf("req_ready %b while BIST runs", req_ready));
+    end
+
+    link_run = mem_req_valid ? link_run + 1 : 0;
+    if (link_run > link_run_max)
+      link_run_max = link_run;
+  end
+
+  always @(negedge clk_core) begin
+    if (cycle > run_limit)
+      fail($sformatf("watchdog: run passed %0d cycles", run_limit));
+    if (cycle % 128 == 0)
+      sb.check_timeouts(cycle);
+  end
+
+  // STEPS
+  int unsigned ptr_next = 1;
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  function automatic bit [14:0] fresh_ptr();
+    ptr_next = (ptr_next + 1) & 32'h7FFF;
+    return ptr_next[14:0];
+  endfunction
+
+  function automatic bit [13:0] small_len();
+    return 14'(1 + pick(1500));
+  endfunction
+
+  function automatic void send(int port, bit [16:0] qid, bit [1:0] op, int len = -1, int ptr = -1);
+    bit [13:0] l = (len < 0) ? small_len() : 14'(len);
+    bit [14:0] p = (ptr < 0) ? fresh_ptr() : 15'(ptr);
+    tx_queue[port].push_back(req_make(qid, op, l, p));
+  endfunction
+
+  function automatic bit [1:0] mixed_op();
+    int unsigned r = pick(100);
+    if (r < 20) return OP_READ;
+    if (r < 65) return OP_ENQUEUE;
+    return OP_DEQUEUE;
+  endfunction
+
+  // four ports on distinct slices in every step, banks alternating in each slice
+  function automatic bit [16:0] spread_qid(int port, int step, int set_base, int sets, int tag);
+    int slice = (2 * port + step) % 8;
+    int bank  = (step >> 1) & 1;
+    int set   = set_base + ((step >> 3) % sets);
+    return qid_make(slice, bank, set, tag);
+  endfunction
+
+  // queues never used before in this run, one line at a time, at most four a line
+  int fresh_index [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  function automatic bit [16:0] fresh_qid(int slice);
+    int n = fresh_index[slice]++;
+    return qid_make(slice, n % 2, 192 + (n / 2) % 64, 16 + (n / 128) % 16);
+  endfunction
+
+  task automatic drain(int limit = 30000);
+    int waited = 0;
+    int quiet  = 0;
+    while (quiet < 32) begin
+      wait_cycles(1);
+      if (tx_idle() && sb.open_count() == 0 && fills_queued == 0 && last_msg_cycle + 1 < cycle)
+        quiet++;
+      else
+        quiet = 0;
+      if (++waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d requests open, %0d fills queued, withhold %0d",
+                       sb.open_count(), fills_queued, credit_withhold));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_queue_idle(bit [16:0] qid, int limit, output bit idle);
+    idle = 1'b0;
+    for (int i = 0; i < limit; i++) begin
+      if (sb.get(qid).open.size() == 0 && tx_idle()) begin
+        idle = 1'b1;
+        return;
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // LINK LOG QUERIES
+  function automatic int writeback_count(bit [16:0] qid, int from);
+    int n = 0;
+    for (int i = from; i < link_log.size(); i++)
+      if (link_log[i].kind == MSG_WRITEBACK && link_log[i].qid == qid)
+        n++;
+    return n;
+  endfunction
+
+  function automatic bit [63:0] writeback_last(bit [16:0] qid, int from);
+    bit [63:0] w = '0;
+    for (int i = from; i < link_log.size(); i++)
+      if (link_log[i].kind == MSG_WRITEBACK && link_log[i].qid == qid)
+        w = link_log[i].word;
+    return w;
+  endfunction
+
+  function automatic int fill_request_count(bit [16:0] qid, int from);
+    int n = 0;
+    for (int i = from; i < link_log.size(); i++)
+      if (link_log[i].kind == MSG_FILL_REQUEST && link_log[i].qid == qid)
+        n++;
+    return n;
+  endfunction
+
+  task automatic expect_writeback(bit [16:0] qid, int from, string what);
+    bit [63:0] w = sb.word_of(qid);
+    if (writeback_count(qid, from) != 1)
+      fail($sformatf("%s: %0d write-backs of queue %05h, expected one", what, writeback_count(qid, from), qid));
+    else if (writeback_last(qid, from) != w)
+      fail($sformatf("%s: write-back of %05h holds %s, expected %s", what, qid,
+                     word_text(writeback_last(qid, from)), word_text(w)));
+    else if (memory_word(qid) != w)
+      fail($sformatf("%s: controller holds %s for %05h, expected %s", what, word_text(memory_word(qid)), qid,
+                     word_text(w)));
+  endtask
+
+  task automatic expect_no_writeback(bit [16:0] qid, int from, string what);
+    if (writeback_count(qid, from) != 0)
+      fail($sformatf("%s: unexpected write-back of queue %05h", what, qid));
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hF);
+    bit [1:0] resp;
+    bit       ok;
+    u_axi.write(addr, data, strb, resp, ok);
+    if (!ok)
+      fail($sformatf("axi: write of %03h cut by a reset", addr));
+    else if (resp != 2'b00)
+      fail($sformatf("axi: write of %03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    bit [1:0] resp;
+    bit       ok;
+    u_axi.read(addr, data, resp, ok);
+    if (!ok)
+      fail($sformatf("axi: read of %03h cut by a reset", addr));
+    else if (resp != 2'b00)
+      fail($sformatf("axi: read of %03h answered %0d", addr, resp));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("register %03h (%s) reads %08h, expected %08h", addr, what, data, value));
+  endtask
+
+  task automatic check_counters(string when);
+    reg_expect(REG_HITS,          32'(sb.hits),          {when, ": HITS"});
+    reg_expect(REG_MISSES,        32'(sb.misses),        {when, ": MISSES"});
+    reg_expect(REG_FILL_REQUESTS, 32'(sb.fill_requests), {when, ": FILL_REQUESTS"});
+    reg_expect(REG_WRITEBACKS,    32'(sb.writebacks),    {when, ": WRITEBACKS"});
+    reg_expect(REG_PARITY_ERRORS, 32'(sb.parity_errors), {when, ": PARITY_ERRORS"});
+    reg_expect(REG_COUNT_ERRORS,  32'(sb.count_errors),  {when, ": COUNT_ERRORS"});
+    reg_expect(REG_OPCODE_ERRORS, 32'(sb.opcode_errors), {when, ": OPCODE_ERRORS"});
+    reg_expect(REG_LINK_ERRORS,   32'(sb.link_errors),   {when, ": LINK_ERRORS"});
+  endtask
+
+  task automatic wait_init_done(int limit = 2000);
+    bit [31:0] status = '0;
+    int        waited = 0;
+    while (!status[0]) begin
+      reg_read(REG_STATUS, status);
+      if (++waited > limit / 8) begin
+        fail("STATUS.init_done never rose");
+        return;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic release_core(int skew);
+    if (skew > 0) begin
+      mem_rst_n = 1'b1;
+      wait_cycles(skew);
+    end
+    rst_core_n = 1'b1;
+    core_release_at = cycle;
+    ready_floor = cycle + 512;
+    if (skew < 0)
+      wait_cycles(-skew);
+    mem_rst_n = 1'b1;
+  endtask
+
+  task automatic power_on(int skew);
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    mem_rst_n  = 1'b0;
+    wait_cycles(10);
+    checks_on = 1'b1;
+    wait_cycles(10);
+    rst_cfg_n = 1'b1;
+    release_core(skew);
+  endtask
+
+  // Core reset in the middle of whatever runs; the controller end is reset
+  // with it, released skew cycles earlier (positive) or later (negative).
+  task automatic core_reset(int hold, int skew);
+    tx_flush();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    mem_rst_n  = 1'b0;
+    wait_cycles(8);
+    tx_flush();
+    sb.cache_reset(1'b1);
+    link_log.delete();
+    credit_withhold = 1'b0;
+    wait_cycles(hold > 8 ? hold - 8 : 1);
+    release_core(skew);
+  endtask
+
+  // The request waits at the port through reset and tag initialisation and
+  // must be taken in the first cycle the port opens.
+  task automatic first_access(int port, string what);
+    bit [16:0]       qid = fresh_qid(5);
+    longint unsigned taken = accepted_total[port];
+    longint unsigned start = cycle;
+    send(port, qid, OP_ENQUEUE);
+    while (accepted_total[port] == taken) begin
+      wait_cycles(1);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: port %0d never took its request", what, port));
+        return;
+      end
+    end
+    if (cycle > ready_floor + 48)
+      fail($sformatf("%s: port %0d first took a request %0d cycles after reset release", what, port,
+                     cycle - core_release_at));
+    else
+      note($sformatf("%s: port %0d took its first request %0d cycles after reset release", what, port,
+                     cycle - core_release_at));
+  endtask
+
+  // CHECKS AT THE END
+  task automatic readback_all();
+    int port = 0;
+    foreach (sb.queues[qid]) begin
+      if (sb.queues[qid].touched) begin
+        bit [63:0] w = sb.queues[qid].word;
+        bit [63:0] next;
+        rsp_t      rsp;
+        req_t      r;
+
+        r = req_make(qid, OP_READ, 14'(pick(16384)), fresh_ptr());
+        tx_queue[port].push_back(r);
+        r = req_make(qid, OP_ENQUEUE, 0, fresh_ptr());
+        apply(w, r, next, rsp);
+        w = next;
+        tx_queue[port].push_back(r);
+        if (word_bytes(w) < 16383) begin
+          r = req_make(qid, OP_DEQUEUE, 14'(word_bytes(w) + 1), fresh_ptr());
+          tx_queue[port].push_back(r);
+        end
+        if (word_bytes(w) <= 16383) begin
+          r = req_make(qid, OP_DEQUEUE, 14'(word_bytes(w)), fresh_ptr());
+          tx_queue[port].push_back(r);
+        end
+        port = (port + 1) % 4;
+        while (tx_queue[port].size() > 32)
+          wait_cycles(1);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic finish_run();
+    drain();
+    readback_all();
+    check_counters("end of run");
+    drain();
+    if (fill_credits != 8)
+      fail($sformatf("controller holds %0d fill credits at rest, expected 8", fill_credits));
+    note($sformatf("%0d requests, %0d responses, %0d link messages", sb.accepts, sb.responses, msg_count));
+    if (fail_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $error("BENCH FAIL: %0d failures", fail_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // HIT TRAFFIC
+  // Each port keeps to its own queues, tag equal to the port, so every line
+  // holds at most four queues and every access after the first hits.
+  task automatic warm_pool(int set_base, int sets);
+    for (int p = 0; p < 4; p++)
+      for (int j = 0; j < 8 * sets; j++)
+        send(p, spread_qid(p, j, set_base, sets, p), OP_ENQUEUE, 1 + pick(64));
+    drain();
+  endtask
+
+  task automatic push_spread(int steps, int set_base, int sets);
+    for (int j = 0; j < steps; j++)
+      for (int p = 0; p < 4; p++)
+        send(p, spread_qid(p, j, set_base, sets, p), mixed_op(), 1 + pick(64));
+  endtask
+
+  task automatic test_hits();
+    longint unsigned start;
+    longint unsigned accepted_before;
+    real             rate;
+
+    wait_init_done();
+    warm_pool(2, 2);
+
+    // THROUGHPUT
+    push_spread(700, 2, 2);
+    wait_cycles(100);
+    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    start = cycle;
+    wait_cycles(400);
+    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+           / real'(cycle - start);
+    $display("FIGURE hit_updates_per_cycle %0.3f", rate);
+    if (rate < 3.5)
+      fail($sformatf("hit throughput %0.3f a cycle, below 3.5", rate));
+    drain();
+
+    // UNCONTENDED LATENCY
+    sb.measure_latency = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      int p = i % 4;
+      send(p, spread_qid(p, pick(16), 2, 2, p), mixed_op(), 1 + pick(64));
+      drain(400);
+    end
+    sb.measure_latency = 1'b0;
+    $display("FIGURE hit_latency_max_cycles %0d", sb.latency_max);
+    if (sb.latency_samples != 48)
+      fail($sformatf("latency measured on %0d hits, expected 48", sb.latency_samples));
+    if (sb.latency_max > 12)
+      fail($sformatf("uncontended hit latency %0d cycles, above 12", sb.latency_max));
+
+    // DR-05 EIGHT SLICES ANSWERING ONE PORT
+    rsp_hold[0] = 1'b1;
+    for (int j = 0; j < 24; j++)
+      send(0, spread_qid(0, j, 2, 2, 0), mixed_op(), 1 + pick(64));
+    for (int p = 1; p < 4; p++)
+      for (int j = 0; j < 16; j++)
+        send(p, spread_qid(p, j, 2, 2, p), mixed_op(), 1 + pick(64));
+    wait_cycles(60);
+    rsp_hold[0] = 1'b0;
+    rsp_ready_percent[0] = 40;
+    drain();
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        rsp_ready_percent[p] = 30 + 20 * p;
+        for (int j = 0; j < 32; j++)
+          send(p, spread_qid(p, j + round, 2, 2, p), mixed_op(), 1 + pick(64));
+      end
+      drain();
+    end
+    foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int        next_tag [bit [11:0]];
+    real       rate;
+    longint unsigned from_cycle, to_cycle, accepted_before;
+
+    wait_init_done();
+    fill_latency = 12;
+    warm_pool(2, 2);
+
+    // Hot queues hit; one request in ten goes to a new queue in four sets that
+    // are soon full, so almost every such miss also writes a dirty word back.
+    for (int j = 0; j < 3000; j++)
+      for (int p = 0; p < 4; p++) begin
+        if (chance(10)) begin
+          bit [16:0] cold = spread_qid(p, j, 16, 4, 0);
+          bit [11:0] line = cold[11:0];
+          if (!next_tag.exists(line))
+            next_tag[line] = 4;
+          if (next_tag[line] < 32) begin
+            send(p, qid_make(qid_slice(cold), qid_bank(cold), qid_set(cold), next_tag[line]), OP_ENQUEUE,
+                 1 + pick(256));
+            next_tag[line]++;
+            continue;
+          end
+        end
+        send(p, spread_qid(p, j, 2, 2, p), mixed_op(), 1 + pick(64));
+      end
+
+    wait_cycles(500);
+    from_cycle = cycle;
+    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    $display("FIGURE workload_from_ns %0.0f", $realtime);
+    wait_cycles(2100);
+    to_cycle = cycle;
+    $display("FIGURE workload_to_ns %0.0f", $realtime);
+    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+           / real'(to_cycle - from_cycle);
+    $display("FIGURE workload_updates_per_cycle %0.3f", rate);
+    if (!tx_queue[0].size() || !tx_queue[1].size() || !tx_queue[2].size() || !tx_queue[3].size())
+      fail("workload: a port ran dry inside the window");
+    drain();
+  endtask
+
+  // MISSES, EVICTIONS, WRITE-BACKS
+  task automatic test_misses();
+    int        mark;
+    bit        idle;
+    bit [16:0] a, b, c, d, e, f, x, y, w;
+    bit [31:0] local_before, local_after;
+
+    wait_init_done();
+    fill_latency = 20;
+
+    // EVICTIONS IN ONE SET
+    for (int t = 0; t < 6; t++) begin
+      send(0, qid_make(1, 0, 32, t), OP_ENQUEUE);
+      send(1, qid_make(6, 1, 33, t), OP_ENQUEUE);
+    end
+    for (int i = 0; i < 40; i++) begin
+      send(0, qid_make(1, 0, 32, pick(6)), mixed_op());
+      send(1, qid_make(6, 1, 33, pick(6)), mixed_op());
+    end
+    drain();
+
+    // clean words are dropped, never written back
+    mark = link_log.size();
+    for (int round = 0; round < 3; round++)
+      for (int t = 0; t < 7; t++)
+        send(2, qid_make(2, 0, 34, t), OP_READ);
+    drain();
+    for (int t = 0; t < 7; t++)
+      expect_no_writeback(qid_make(2, 0, 34, t), mark, "clean evictions");
+
+    // DR-11 FIVE COLD QUEUES OF ONE SET
+    for (int t = 0; t < 5; t++)
+      send(2, 17'h00235 + 17'(4096 * t), OP_ENQUEUE);
+    for (int t = 0; t < 5; t++)
+      send(2, 17'h00235 + 17'(4096 * t), mixed_op());
+    for (int t = 0; t < 5; t++)
+      send(t % 4, 17'h007C2 + 17'(4096 * t), OP_ENQUEUE);
+    drain();
+
+    // DR-02 UPDATE THEN IMMEDIATE EVICTION OF THE SAME WAY
+    a = qid_make(2, 1, 50, 0);
+    send(0, a, OP_ENQUEUE);
+    for (int t = 1; t < 4; t++)
+      for (int k = 0; k < 3; k++)
+        send(0, qid_make(2, 1, 50, t), OP_ENQUEUE);
+    drain();
+    mark = link_log.size();
+    send(0, a, OP_ENQUEUE);
+    send(0, qid_make(2, 1, 50, 4), OP_READ);
+    drain();
+    expect_writeback(a, mark, "DR-02");
+    for (int t = 1; t < 4; t++)
+      expect_no_writeback(qid_make(2, 1, 50, t), mark, "DR-02");
+
+    // CASE A: NEIGHBOURS IN ONE CLEAN SET
+    for (int v = 0; v < 3; v++) begin
+      int slice = 3 + v;
+      int set   = 60 + v;
+      a = qid_make(slice, v % 2, set, 0);
+      b = qid_make(slice, v % 2, set, 1);
+      c = qid_make(slice, v % 2, set, 2);
+      d = qid_make(slice, v % 2, set, 3);
+      e = qid_make(slice, v % 2, set, 4);
+      f = qid_make(slice, v % 2, set, 5);
+      send(1, a, OP_READ);
+      drain(2000);
+      send(1, b, OP_READ);
+      drain(2000);
+      repeat (6) send(1, c, OP_READ);
+      drain(2000);
+      repeat (6) send(1, d, OP_READ);
+      drain(2000);
+      mark = link_log.size();
+      if (v == 0) begin
+        send(1, a, OP_ENQUEUE);
+        send(1, b, OP_ENQUEUE);
+      end else if (v == 1) begin
+        send(1, b, OP_DEQUEUE, 0);
+        send(1, a, OP_ENQUEUE);
+        send(1, b, OP_ENQUEUE);
+        send(1, a, OP_DEQUEUE, 0);
+        send(1, b, OP_ENQUEUE);
+        send(1, a, OP_ENQUEUE);
+        mark = link_log.size();
+      end else begin
+        send(1, a, OP_ENQUEUE);
+        send(2, b, OP_ENQUEUE);
+      end
+      drain(2000);
+      repeat (7) send(1, e, OP_READ);
+      drain(2000);
+      expect_writeback(a, mark, $sformatf("case a.%0d, first victim", v));
+      expect_no_writeback(b, mark, $sformatf("case a.%0d, first victim", v));
+      send(1, f, OP_READ);
+      drain(2000);
+      expect_writeback(b, mark, $sformatf("case a.%0d, second victim", v));
+    end
+
+    // CASE D: ENQUEUE TO A QUEUE EVICTED WHILE ITS WAY WAITS FOR A FILL
+    x = qid_make(5, 1, 70, 0);
+    y = qid_make(5, 1, 70, 4);
+    send(2, x, OP_ENQUEUE);
+    for (int t = 1; t < 4; t++)
+      repeat (3) send(2, qid_make(5, 1, 70, t), OP_READ);
+    drain();
+    fill_latency = 80;
+    mark = link_log.size();
+    send(2, y, OP_READ);
+    sb.expect_miss(x, 1'b1);
+    send(2, x, OP_ENQUEUE);
+    send(2, x, OP_ENQUEUE);
+    drain();
+    if (writeback_count(x, mark) < 1)
+      fail("case d: queue X was not written back when its way was taken");
+    fill_latency = 20;
+
+    // DR-03 BURSTS TO A COLD QUEUE AND TO A QUEUE JUST EVICTED DIRTY
+    a = qid_make(7, 0, 80, 0);
+    for (int i = 0; i < 24; i++)
+      send(3, a, (i % 3 == 2) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(200));
+    drain();
+    x = qid_make(7, 1, 81, 0);
+    send(3, x, OP_ENQUEUE);
+    for (int t = 1; t < 4; t++)
+      repeat (3) send(3, qid_make(7, 1, 81, t), OP_READ);
+    drain();
+    mark = link_log.size();
+    send(3, qid_make(7, 1, 81, 4), OP_READ);
+    for (int i = 0; i < 12; i++)
+      send(3, x, mixed_op(), 1 + pick(100));
+    drain();
+    if (writeback_count(x, mark) < 1)
+      fail("DR-03: queue X was not written back when evicted dirty");
+
+    // COALESCING AND A FILL FROM THE WRITE-BACK BUFFER
+    // The link is stalled and slice 4's link path is filled with six fill
+    // requests, so the write-back of X stays in the buffer.
+    a = qid_make(4, 0, 90, 0);
+    b = qid_make(4, 0, 90, 1);
+    c = qid_make(4, 0, 90, 2);
+    x = qid_make(4, 0, 90, 3);
+    y = qid_make(4, 0, 90, 4);
+    w = qid_make(4, 0, 90, 5);
+    repeat (5) begin
+      send(2, a, OP_READ);
+      send(2, b, OP_READ);
+      send(2, c, OP_READ);
+    end
+    send(2, x, OP_ENQUEUE);
+    drain();
+    reg_read(REG_LOCAL_FILLS, local_before);
+
+    credit_withhold = 1'b1;
+    wait_cycles(4);
+    for (int i = credits_out; i > 0; i--)
+      send(3, fresh_qid(1), OP_READ);
+    wait_cycles(100);
+    if (credits_out != 0 || sb.open_count() != 0)
+      fail($sformatf("bench: link credits not used up (%0d left, %0d open)", credits_out, sb.open_count()));
+    mark = link_log.size();
+    for (int i = 0; i < 6; i++)
+      send(1, fresh_qid(4), OP_READ);
+    wait_cycles(40);
+    send(2, y, OP_READ);
+    wait_cycles(40);
+    repeat (3) send(2, x, OP_ENQUEUE);
+    wait_queue_idle(x, 300, idle);
+    if (!idle)
+      fail("coalescing: queue X was not served from the write-back buffer while the link was stalled");
+    send(2, w, OP_READ);
+    wait_cycles(60);
+    if (link_log.size() != mark)
+      fail("coalescing: a message left while no credit was granted");
+    credit_withhold = 1'b0;
+    drain();
+    expect_writeback(x, mark, "coalescing");
+    if (fill_request_count(x, mark) != 0)
+      fail("coalescing: queue X was fetched from the controller instead of the write-back buffer");
+    reg_read(REG_LOCAL_FILLS, local_after);
+    if (local_after - local_before != 1)
+      fail($sformatf("LOCAL_FILLS rose by %0d, expected 1", local_after - local_before));
+  endtask
+
+  // ERRORS
+  task automatic inject(bit [1:0] kind, bit [12:0] spare, bit [16:0] qid, bit [63:0] word);
+    inject_t i;
+    msg_t    m;
+    m.kind  = kind;
+    m.spare = spare;
+    m.qid   = qid;
+    m.word  = word;
+    i.data  = m;
+    inject_queue.push_back(i);
+    sb.link_errors++;
+  endtask
+
+  task automatic test_errors();
+    bit [16:0] q [4];
+    bit [16:0] o;
+    bit [63:0] base;
+    bit [31:0] status;
+    int        mark;
+    bit [63:0] flips [4] = '{64'd1 << 62, 64'd1 << 63, 64'd1 << 7, 64'd1 << 50};
+
+    wait_init_done();
+
+    // PARITY
+    for (int i = 0; i < 4; i++) begin
+      q[i] = qid_make(i, i % 2, 100 + i, 0);
+      base = word_make(fresh_ptr(), fresh_ptr(), 14'(3 + i), 18'(500 * (i + 1)));
+      sb.poke(q[i], base ^ flips[i]);
+      send(i, q[i], OP_READ);
+      send(i, q[i], OP_ENQUEUE);
+      send(i, q[i], OP_DEQUEUE, 1);
+      send(i, q[i], OP_READ);
+    end
+    drain();
+    for (int t = 1; t < 6; t++)
+      repeat (2) send(0, qid_make(0, 0, 100, t), OP_ENQUEUE);
+    drain();
+
+    // UNKNOWN OPCODE
+    o = qid_make(5, 0, 104, 0);
+    send(1, o, OP_RESERVED);
+    send(1, o, OP_ENQUEUE);
+    send(1, o, OP_RESERVED, 16383, 32767);
+    send(1, o, OP_READ);
+    send(2, qid_make(6, 1, 104, 0), OP_RESERVED);
+    drain();
+
+    // COUNT UNDERFLOW AND OVERFLOW
+    o = qid_make(1, 1, 105, 0);
+    send(3, o, OP_DEQUEUE, 0);
+    send(3, o, OP_ENQUEUE, 100);
+    send(3, o, OP_DEQUEUE, 101);
+    send(3, o, OP_DEQUEUE, 100);
+    send(3, o, OP_DEQUEUE, 0);
+    o = qid_make(2, 1, 105, 0);
+    sb.poke(o, word_make(fresh_ptr(), fresh_ptr(), 14'd16383, 18'd100));
+    send(0, o, OP_ENQUEUE, 1);
+    send(0, o, OP_DEQUEUE, 10);
+    send(0, o, OP_ENQUEUE, 5);
+    send(0, o, OP_ENQUEUE, 0);
+    o = qid_make(3, 1, 105, 0);
+    sb.poke(o, word_make(fresh_ptr(), fresh_ptr(), 14'd2, 18'(BYTES_MAX - 10)));
+    send(1, o, OP_ENQUEUE, 10);
+    send(1, o, OP_ENQUEUE, 1);
+    send(1, o, OP_DEQUEUE, 16383);
+    send(1, o, OP_ENQUEUE, 16383);
+    o = qid_make(4, 1, 105, 0);
+    sb.poke(o, word_make(fresh_ptr(), fresh_ptr(), 14'd1, 18'(BYTES_MAX - 5)));
+    send(2, o, OP_ENQUEUE, 16383);
+    send(2, o, OP_DEQUEUE, 16383);
+    send(2, o, OP_DEQUEUE, 16383);
+    drain();
+
+    // LINK ERRORS
+    o = qid_make(7, 0, 106, 0);
+    send(0, o, OP_ENQUEUE);
+    drain();
+    reg_expect(REG_STATUS, 32'h5, "STATUS before link errors");
+    inject(2'd0, 13'd0, fresh_qid(0), {$urandom, $urandom});
+    inject(MSG_FILL_REQUEST, 13'd0, fresh_qid(1), 64'd0);
+    inject(MSG_WRITEBACK, 13'd0, fresh_qid(2), {$urandom, $urandom});
+    inject(MSG_FILL, 13'h1000, fresh_qid(3), {$urandom, $urandom});
+    inject(MSG_FILL, 13'd0, o, word_make(15'h1234, 15'h4321, 14'd77, 18'd777));
+    wait_cycles(40);
+    send(0, o, OP_READ);
+    send(0, o, OP_ENQUEUE);
+    drain();
+
+    // a malformed fill while the real one is awaited must not be taken
+    fill_latency = 60;
+    o = fresh_qid(6);
+    mark = link_log.size();
+    send(1, o, OP_ENQUEUE);
+    send(1, o, OP_ENQUEUE);
+    while (fill_request_count(o, mark) == 0)
+      wait_cycles(1);
+    inject(MSG_FILL, 13'h0001, o, word_make(15'h7777, 15'h0666, 14'd5, 18'd5));
+    drain();
+    fill_latency = 8;
+    reg_read(REG_STATUS, status);
+    if (!status[1])
+      fail("STATUS.link_error not set after link errors");
+    check_counters("after link errors");
+
+    reg_write(REG_CLEAR, 32'h2, 4'h0);
+    reg_expect(REG_STATUS, 32'h7, "STATUS after CLEAR without strobes");
+    reg_write(REG_CLEAR, 32'h2);
+    reg_expect(REG_STATUS, 32'h5, "STATUS after clearing link_error");
+    check_counters("after clearing link_error");
+    reg_write(REG_CLEAR, 32'h1);
+    sb.clear_tallies();
+    check_counters("after clearing counters");
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    bit [16:0] q, r, z;
+
+    wait_init_done();
+
+    // DR-01 ONE QUEUE AT THE SAME-BANK SPACING, THE OTHER BANK BETWEEN
+    q = qid_make(4, 0, 110, 0);
+    r = qid_make(4, 1, 110, 0);
+    send(0, q, OP_ENQUEUE);
+    send(0, r, OP_ENQUEUE);
+    drain();
+    for (int i = 0; i < 40; i++) begin
+      send(0, q, (i % 2) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(20));
+      send(0, r, mixed_op(), 1 + pick(20));
+    end
+    for (int i = 0; i < 40; i++) begin
+      send(1, q, (i % 3 == 1) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(20));
+      send(2, r, mixed_op(), 1 + pick(20));
+    end
+    drain();
+
+    // TWO AND FOUR PORTS TO ONE QUEUE IN ONE CYCLE
+    z = qid_make(3, 1, 111, 0);
+    for (int round = 0; round < 12; round++) begin
+      int ports = (round % 3 == 0) ? 4 : 2;
+      for (int p = 0; p < ports; p++)
+        send(p, z, (round % 4 == 3) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(50));
+      drain(500);
+    end
+
+    // MIXED PORTS ON A FEW QUEUES, RESPONSES HELD BACK
+    for (int burst = 0; burst < 8; burst++) begin
+      foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 30 + pick(70);
+      for (int i = 0; i < 40; i++)
+        send(pick(4), qid_make(pick(8), pick(2), 112, pick(3)), mixed_op(), 1 + pick(50));
+      drain();
+    end
+    foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+
+    // CASE E: ORDER OF UPDATES PARKED ON A FULL SET
+    fill_latency = 60;
+    for (int t = 0; t < 4; t++)
+      send(3, qid_make(6, 1, 130, t), OP_READ);
+    send(3, qid_make(6, 1, 130, 4), OP_ENQUEUE);
+    send(3, qid_make(6, 1, 130, 5), OP_ENQUEUE);
+    send(3, qid_make(6, 1, 130, 5), OP_ENQUEUE);
+    send(3, qid_make(6, 1, 130, 5), OP_DEQUEUE, 0);
+    send(3, qid_make(6, 1, 130, 4), OP_ENQUEUE);
+    drain();
+
+    // CASE B: PARKED UPDATES KEEP THEIR RESOURCES
+    for (int t = 0; t < 6; t++)
+      send(0, qid_make(5, 0, 120, t), OP_ENQUEUE);
+    for (int s = 0; s < 6; s++)
+      send(1 + s % 2, qid_make(5, 1, 121 + s, 0), OP_ENQUEUE);
+    for (int t = 0; t < 6; t++)
+      send(0, qid_make(5, 0, 120, t), mixed_op());
+    for (int s = 0; s < 6; s++)
+      send(1 + s % 2, qid_make(5, 1, 121 + s, 0), mixed_op());
+    for (int t = 6; t < 10; t++)
+      send(3, qid_make(5, 0, 120, t), OP_ENQUEUE);
+    drain();
+    fill_latency = 8;
+
+    // SAME QUEUE ON ONE PORT ACROSS MISSES, RESPONSES HELD BACK
+    rsp_ready_percent[2] = 25;
+    for (int i = 0; i < 60; i++)
+      send(2, qid_make(2, pick(2), 131, pick(7)), mixed_op(), 1 + pick(80));
+    drain();
+    rsp_ready_percent[2] = 100;
+  endtask
+
+  // LINK CREDITS
+  // The block must hold exactly the credits the controller granted: with no
+  // new ones it sends that many messages and then stops.
+  task automatic credit_audit(string what);
+    int held;
+    longint unsigned base;
+    drain();
+    credit_withhold = 1'b1;
+    wait_cycles(4);
+    held = credits_out;
+    base = msg_count;
+    for (int i = 0; i < held + 8; i++)
+      send(i % 4, fresh_qid(i % 8), OP_READ);
+    wait_cycles(150);
+    if (msg_count - base != longint'(held))
+      fail($sformatf("%s: block sent %0d messages on %0d credits", what, msg_count - base, held));
+    link_run_max = 0;
+    credit_withhold = 1'b0;
+    drain();
+    if (link_run_max < 8)
+      fail($sformatf("%s: link ran at most %0d messages back to back after credits returned", what, link_run_max));
+  endtask
+
+  task automatic push_churn(int steps);
+    for (int j = 0; j < steps; j++)
+      for (int p = 0; p < 4; p++)
+        send(p, qid_make((2 * p + j) % 8, (j >> 1) & 1, 140 + pick(4), 8 * p + pick(8)),
+             (pick(3) == 0) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(300));
+  endtask
+
+  task automatic test_credits();
+    wait_init_done();
+    credit_audit("controller released 4 cycles before the block");
+
+    // DR-04 CREDITS WITHHELD WHILE ALL PORTS SEND MISSES
+    for (int round = 0; round < 3; round++) begin
+      fill_latency = 6 + 10 * round;
+      push_churn(60);
+      for (int i = 0; i < 40; i++)
+        send(i % 4, fresh_qid((2 * (i % 4) + i) % 8), OP_ENQUEUE);
+      wait_cycles(20 + pick(40));
+      credit_withhold = 1'b1;
+      wait_cycles(150 + pick(200));
+      link_run_max = 0;
+      credit_withhold = 1'b0;
+      wait_cycles(80);
+      if (link_run_max < 16)
+        fail($sformatf("DR-04: at most %0d messages back to back after credits returned", link_run_max));
+      drain();
+    end
+
+    // CASE C: THE TWO ENDS LEAVE RESET IN DIFFERENT CYCLES
+    push_churn(80);
+    wait_cycles(60);
+    core_reset(20, -10);
+    first_access(1, "block released 10 cycles before the controller");
+    drain();
+    credit_audit("block released 10 cycles before the controller");
+    push_churn(80);
+    wait_cycles(90);
+    core_reset(20, 10);
+    first_access(3, "controller released 10 cycles before the block");
+    drain();
+    credit_audit("controller released 10 cycles before the block");
+    fill_latency = 8;
+  endtask
+
+  // BIST
+  task automatic run_bist(bit expect_refused_while_busy, bit [31:0] expect_status, string what);
+    bit [31:0]       status;
+    longint unsigned started, credit_pulses;
+    int              polls = 0;
+
+    reg_write(REG_BIST_CTRL, 32'h1);
+    started = cycle;
+    ready_forbidden = 1'b1;
+    credit_pulses = fill_rsp_credit_pulses;
+    reg_read(REG_BIST_STATUS, status);
+    if (status[3:0] != 4'b0001 || status[15:8] != 0)
+      fail($sformatf("%s: BIST_STATUS %08h just after start, expected busy only", what, status));
+
+    // a request waits at port 1 for the whole run
+    send(1, fresh_qid(2), OP_ENQUEUE);
+    if (expect_refused_while_busy) begin
+      wait_cycles(200);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      reg_read(REG_BIST_STATUS, status);
+      if (status[3:0] != 4'b1001)
+        fail($sformatf("%s: BIST_STATUS %08h after a start while busy, expected busy and refused", what, status));
+    end
+    do begin
+      wait_cycles(60);
+      reg_read(REG_BIST_STATUS, status);
+      if (++polls > 100) begin
+        fail($sformatf("%s: BIST still busy after %0d cycles", what, cycle - started));
+        return;
+      end
+    end while (status[0]);
+    ready_forbidden = 1'b0;
+    ready_floor = cycle + 400;
+    sb.cache_reset(1'b0);
+    note($sformatf("%s: BIST done after about %0d cycles, status %08h", what, cycle - started, status));
+    if (cycle - started < 2400 || cycle - started > 4000)
+      fail($sformatf("%s: BIST took %0d cycles", what, cycle - started));
+    if (status !== expect_status)
+      fail($sformatf("%s: BIST_STATUS %08h, expected %08h", what, status, expect_status));
+    if (fill_rsp_credit_pulses != credit_pulses)
+      fail($sformatf("%s: fill credits granted while BIST ran", what));
+    reg_read(REG_STATUS, status);
+    if (status[0])
+      fail($sformatf("%s: STATUS.init_done high right after BIST", what));
+    wait_init_done();
+    drain();
+  endtask
+
+  task automatic test_bist();
+    bit [31:0] status;
+
+    wait_init_done();
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after reset");
+    reg_write(REG_BIST_CTRL, 32'h1, 4'h0);
+    reg_write(REG_BIST_CTRL, 32'h0);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after writes that start nothing");
+    reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL reads zero");
+
+    // DR-08, DR-14: PASS
+    run_bist(1'b0, 32'h0000_0002, "BIST pass");
+
+    // TRAFFIC AFTER BIST, START REFUSED DURING TRAFFIC
+    push_churn(120);
+    wait_cycles(100);
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_STATUS, 32'h0000_000A, "BIST_STATUS after a start during traffic");
+    drain();
+    reg_read(REG_STATUS, status);
+    if (status[2:0] != 3'b101)
+      fail($sformatf("STATUS %08h after traffic, expected init_done and traffic_seen", status));
+
+    // DR-08: INJECTED FAULT, STUCK AT 0 ON A BIT THAT MARCH C- WRITES TO 1
+    core_reset(16, 0);
+    wait_init_done();
+    qsc_fault_pkg::stuck_addr   = 8'h5A;
+    qsc_fault_pkg::stuck_bit    = 6'd37;
+    qsc_fault_pkg::stuck_value  = 1'b0;
+    qsc_fault_pkg::stuck_enable = 1'b1;
+    run_bist(1'b1, 32'h0000_FF0E, "BIST with a stuck-at-0 fault");
+    qsc_fault_pkg::stuck_enable = 1'b0;
+
+    // traffic after the failed run, on clean macros again
+    push_churn(60);
+    drain();
+  endtask
+
+  // RESETS
+  task automatic random_ops(int count, int set_base);
+    for (int i = 0; i < count; i++) begin
+      int p = pick(4);
+      send(p, qid_make(pick(8), pick(2), set_base + pick(6), 4 * p + pick(4)), mixed_op(), 1 + pick(300));
+    end
+  endtask
+
+  task automatic test_resets();
+    bit [31:0]       data;
+    bit [1:0]        resp;
+    bit              ok;
+    longint unsigned accepted_before, release_at, start;
+
+    wait_init_done();
+    reg_write(REG_EPOCH_INTERVAL, 32'd2048);
+
+    // DR-07 CORE RESET ALONE IN MID-TRAFFIC
+    fill_latency = 15;
+    random_ops(800, 150);
+    wait_cycles(150);
+    core_reset(24, 0);
+    send(0, fresh_qid(3), OP_ENQUEUE);
+    first_access(2, "core reset in mid-traffic");
+    drain();
+    reg_expect(REG_EPOCH_INTERVAL, 32'd2048, "EPOCH_INTERVAL after a core reset");
+    reg_read(REG_STATUS, data);
+    if (data[2:0] != 3'b101)
+      fail($sformatf("STATUS %08h after the first access, expected init_done and traffic_seen", data));
+
+    // DR-09 CONFIGURATION RESET ALONE IN MID-TRAFFIC
+    // Hits on warm queues keep every port busy, so a stall shows at once.
+    warm_pool(2, 2);
+    push_spread(400, 2, 2);
+    random_ops(100, 150);
+    wait_cycles(100);
+    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    start = cycle;
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    wait_cycles(20);
+    rst_cfg_n = 1'b1;
+    release_at = cycle;
+    u_axi.read(REG_EPOCH_INTERVAL, data, resp, ok);
+    if (!ok || resp != 0 || data != 32'd4096)
+      fail($sformatf("EPOCH_INTERVAL reads %0d after a configuration reset, expected 4096", data));
+    if (u_axi.ready_at > release_at + 12)
+      fail($sformatf("first AXI read taken %0d cycles after configuration reset release", u_axi.ready_at - release_at));
+    if (accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before
+        < 3 * (cycle - start))
+      fail($sformatf("update traffic slowed during a configuration reset: %0d requests in %0d cycles",
+                     accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before,
+                     cycle - start));
+    drain();
+
+    // DR-09 CORE RESET ALONE WITH AXI TRAFFIC
+    random_ops(600, 150);
+    fork
+      begin
+        ok = 1'b1;
+        for (int i = 0; i < 40 && ok; i++) begin
+          u_axi.write(REG_EPOCH_INTERVAL, 32'd3000, 4'hF, resp, ok);
+          u_axi.read(REG_ID, data, resp, ok);
+          if (ok && data != ID_VALUE)
+            fail($sformatf("ID reads %08h", data));
+        end
+      end
+      begin
+        wait_cycles(97);
+        core_reset(30, 0);
+      end
+    join
+    release_at = core_release_at;
+    u_axi.read(REG_ID, data, resp, ok);
+    if (!ok || data != ID_VALUE)
+      fail($sformatf("ID reads %08h after a core reset", data));
+    reg_expect(REG_EPOCH_INTERVAL, 32'd3000, "EPOCH_INTERVAL after a core reset with AXI traffic");
+    check_counters("during tag initialisation after a core reset");
+    first_access(0, "core reset with AXI traffic");
+    drain();
+    fill_latency = 8;
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [11:0] unmapped [10] = '{12'h018, 12'h01C, 12'h020, 12'h0FC, 12'h124, 12'h128, 12'h200, 12'h400, 12'h800,
+                                 12'hFFC};
+
+    // RESET VALUES
+    wait_cycles(4);
+    reg_read(REG_STATUS, data);
+    if (data != 0)
+      fail($sformatf("STATUS %08h during tag initialisation, expected 0", data));
+    wait_init_done();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_EPOCH_INTERVAL, EPOCH_RESET, "EPOCH_INTERVAL reset");
+    reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS reset");
+    reg_expect(REG_STATUS, 32'h1, "STATUS reset");
+    reg_expect(REG_CLEAR, 32'h0, "CLEAR");
+    check_counters("reset");
+
+    // EPOCH_INTERVAL STROBES AND FLOOR
+    for (int pass = 0; pass < 2; pass++) begin
+      value = EPOCH_RESET;
+      u_axi.aw_lag_max = 3 * pass;
+      u_axi.w_lag_max  = 3 * pass;
+      u_axi.b_lag_max  = 3 * pass;
+      u_axi.r_lag_max  = 3 * pass;
+      for (int i = 0; i < 24; i++) begin
+        bit [31:0] wdata = $urandom;
+        bit [3:0]  strb  = 4'($urandom);
+        if (i % 6 == 0) wdata = 32'(pick(1024));
+        if (i % 6 == 0) strb = 4'hF;
+        reg_write(REG_EPOCH_INTERVAL, wdata, strb);
+        value = epoch_write(value, wdata, strb);
+        reg_expect(REG_EPOCH_INTERVAL, value, $sformatf("EPOCH_INTERVAL after %08h strobe %b", wdata, strb));
+      end
+    end
+    reg_write(REG_EPOCH_INTERVAL, 32'd1023);
+    reg_expect(REG_EPOCH_INTERVAL, 32'd1024, "EPOCH_INTERVAL floor");
+    reg_write(REG_EPOCH_INTERVAL, 32'd1024);
+    reg_expect(REG_EPOCH_INTERVAL, 32'd1024, "EPOCH_INTERVAL at the floor");
+    reg_write(REG_EPOCH_INTERVAL, 32'hFFFF_FFFF);
+    reg_expect(REG_EPOCH_INTERVAL, 32'h000F_FFFF, "EPOCH_INTERVAL all ones");
+    reg_write(REG_EPOCH_INTERVAL, EPOCH_RESET);
+
+    // READ-ONLY AND UNMAPPED
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_BIST_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_HITS, 32'h1234_5678);
+    reg_write(REG_LINK_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a write");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
+    check_counters("after writes to counters");
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, "unmapped address");
+    end
+    reg_expect(REG_EPOCH_INTERVAL, EPOCH_RESET, "EPOCH_INTERVAL after unmapped writes");
+
+    // COUNTERS UNDER TRAFFIC
+    send(0, qid_make(1, 0, 160, 0), OP_ENQUEUE);
+    drain();
+    reg_expect(REG_STATUS, 32'h5, "STATUS after the first request");
+    for (int round = 0; round < 3; round++) begin
+      bit [31:0] last [9];
+      bit [11:0] counters [9] = '{REG_HITS, REG_MISSES, REG_FILL_REQUESTS, REG_WRITEBACKS, REG_LOCAL_FILLS,
+                                  REG_PARITY_ERRORS, REG_COUNT_ERRORS, REG_OPCODE_ERRORS, REG_LINK_ERRORS};
+      foreach (last[i]) last[i] = 0;
+      for (int i = 0; i < 400; i++) begin
+        int p = pick(4);
+        int r = pick(100);
+        bit [1:0] op = (r < 5) ? OP_RESERVED : mixed_op();
+        send(p, qid_make(pick(8), pick(2), 160 + pick(3), 4 * p + pick(3)), op, (r > 90) ? 16000 : 1 + pick(200));
+      end
+      for (int k = 0; k < 3; k++)
+        foreach (counters[i]) begin
+          reg_read(counters[i], data);
+          if (data < last[i])
+            fail($sformatf("counter %03h went back from %0d to %0d", counters[i], last[i], data));
+          last[i] = data;
+        end
+      drain();
+      check_counters($sformatf("counters round %0d", round));
+      if (round == 1) begin
+        reg_write(REG_CLEAR, 32'h1, 4'h0);
+        check_counters("CLEAR without strobes");
+        reg_write(REG_CLEAR, 32'h1);
+        sb.clear_tallies();
+        check_counters("after CLEAR");
+      end
+    end
+    u_axi.aw_lag_max = 0;
+    u_axi.w_lag_max  = 0;
+    u_axi.b_lag_max  = 0;
+    u_axi.r_lag_max  = 0;
+  endtask
+
+  // EPOCHS
+  // In each test line the old queue H sits in way 3 and L0 to L2 in ways 0
+  // to 2, all at rank 15. After one or more epochs with no access, one more
+  // hit on each L leaves H the lowest, so the next miss must evict H; without
+  // halving the tie would evict L0.
+  task automatic test_epochs();
+    bit [16:0] h [3];
+    bit [16:0] l [3][3];
+    int        mark;
+    longint unsigned accepted_before;
+    real       rate;
+
+    wait_init_done();
+    reg_write(REG_EPOCH_INTERVAL, 32'd100);
+    reg_expect(REG_EPOCH_INTERVAL, 32'd1024, "EPOCH_INTERVAL floor");
+
+    // the configuration reset must leave the clk_core copy at 1024
+    @(negedge clk_core);
+    rst_cfg_n = 1'b0;
+    wait_cycles(12);
+    rst_cfg_n = 1'b1;
+    reg_expect(REG_EPOCH_INTERVAL, EPOCH_RESET, "EPOCH_INTERVAL after a configuration reset");
+
+    // The new interval may take effect only at the next epoch boundary, so
+    // saturating hit traffic runs for a whole default epoch first.
+    warm_pool(4, 2);
+    sb.measure_latency = 1'b1;
+    push_spread(4300, 4, 2);
+    drain();
+    sb.measure_latency = 1'b0;
+
+    for (int k = 0; k < 3; k++) begin
+      for (int t = 0; t < 3; t++)
+        l[k][t] = qid_make(1 + 3 * k, k % 2, 170 + k, t);
+      h[k] = qid_make(1 + 3 * k, k % 2, 170 + k, 3);
+    end
+    for (int t = 0; t < 3; t++) begin
+      for (int k = 0; k < 3; k++)
+        send(k, l[k][t], OP_READ);
+      drain(2000);
+    end
+    for (int k = 0; k < 3; k++)
+      send(k, h[k], OP_READ);
+    drain(2000);
+    for (int k = 0; k < 3; k++) begin
+      repeat (16) send(k, h[k], OP_ENQUEUE, 1 + pick(20));
+      for (int i = 0; i < 20; i++)
+        for (int t = 0; t < 3; t++)
+          send(k, l[k][t], OP_ENQUEUE, 1 + pick(20));
+    end
+    drain(2000);
+
+    note("rank setup done");
+
+    // DR-13 SATURATING HITS ACROSS EPOCH BOUNDARIES
+    sb.measure_latency = 1'b1;
+    push_spread(1400, 4, 2);
+    wait_cycles(100);
+    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    wait_cycles(1000);
+    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+           / 1000.0;
+    drain();
+    sb.measure_latency = 1'b0;
+    $display("FIGURE epoch_hit_latency_max_cycles %0d", sb.latency_max);
+    $display("FIGURE epoch_hit_updates_per_cycle %0.3f", rate);
+    if (sb.latency_max > 24)
+      fail($sformatf("hit latency reached %0d cycles under saturating traffic", sb.latency_max));
+
+    note("one more hit on each L");
+    mark = link_log.size();
+    for (int k = 0; k < 3; k++) begin
+      for (int t = 0; t < 3; t++)
+        send(k, l[k][t], OP_ENQUEUE, 1);
+    end
+    drain(2000);
+    for (int k = 0; k < 3; k++)
+      send(k, qid_make(1 + 3 * k, k % 2, 170 + k, 4), OP_ENQUEUE);
+    drain(2000);
+    for (int k = 0; k < 3; k++) begin
+      expect_writeback(h[k], mark, $sformatf("DR-13 line %0d, rank halving", k));
+      for (int t = 0; t < 3; t++)
+        expect_no_writeback(l[k][t], mark, $sformatf("DR-13 line %0d, rank halving", k));
+    end
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    bit [31:0] last_hits = 0;
+    bit [31:0] data;
+
+    wait_init_done();
+    for (int phase = 0; phase < 12; phase++) begin
+      bit shared = (phase % 3 == 1);
+      fill_latency = 4 + pick(50);
+      fill_jitter  = pick(8);
+      foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = chance(50) ? 100 : 30 + pick(70);
+      foreach (req_gap_percent[p]) req_gap_percent[p] = chance(50) ? 0 : pick(60);
+      for (int i = 0; i < 240; i++) begin
+        int p = pick(4);
+        int r = pick(100);
+        bit [16:0] qid;
+        if (shared && r < 30)
+          qid = qid_make(pick(8), 0, 90, pick(2));
+        else
+          qid = qid_make(pick(8), pick(2), 80 + pick(3), 4 * p + pick(3));
+        send(p, qid, (r % 20 == 7) ? OP_RESERVED : mixed_op(), (r % 13 == 5) ? 16383 : 1 + pick(2000));
+      end
+      if (chance(40)) begin
+        wait_cycles(pick(100));
+        credit_withhold = 1'b1;
+        wait_cycles(20 + pick(150));
+        credit_withhold = 1'b0;
+      end
+      if (chance(50)) begin
+        reg_read(REG_HITS, data);
+        if (data < last_hits)
+          fail($sformatf("HITS went back from %0d to %0d", last_hits, data));
+        last_hits = data;
+      end
+      if (shared)
+        drain();
+      else
+        while (!tx_idle())
+          wait_cycles(1);
+    end
+    drain();
+    foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+    foreach (req_gap_percent[p]) req_gap_percent[p] = 0;
+    fill_jitter = 0;
+    fill_latency = 8;
+  endtask
+
+  // MAIN
+  initial begin
+    string test_name = "hits";
+    int    seed      = 1;
+    int    skew      = 0;
+
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    verbose = $test$plusargs("verbose");
+    if (test_name == "credits")
+      skew = 4;
+    note($sformatf("test %s seed %0d", test_name, seed));
+
+    power_on(skew);
+    case (test_name)
+      "hits":      test_hits();
+      "workload":  test_workload();
+      "misses":    test_misses();
+      "errors":    test_errors();
+      "ordering":  test_ordering();
+      "credits":   test_credits();
+      "bist":      test_bist();
+      "resets":    test_resets();
+      "registers": test_registers();
+      "epochs":    test_epochs();
+      "random":    test_random();
+      default:     fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
