@@ -1,0 +1,91 @@
+FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_CORES = 8
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command line. DFFHQx4 is barred
+# because it has no scan twin. SDF* and ICG* stay barred for the resizer, which leaves the hand-placed
+# gates and the swapped scan flops alone.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+# The RTL comes from designs/LEVEL.json unless SLICE_RTL or TOP_RTL names other files.
+SLICE_VARIANT ?= base
+SLICE_WORK = $(FLOW_REPO)/build/flow/qsc_slice
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/qsc_slice/$(SLICE_VARIANT)
+SLICE_OUTLINE = $(SLICE_WORK)/outline/$(SLICE_VARIANT).mk
+
+TOP_VARIANT ?= base
+TOP_WORK = $(FLOW_REPO)/build/flow/qsc_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/$(TOP_VARIANT)
+TOP_OUTLINE = $(TOP_WORK)/outline/$(TOP_VARIANT).mk
+
+# FLOW_HOME is checked only when a flow target runs, so that including this file costs nothing elsewhere.
+ORFS_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must point at the OpenROAD-flow-scripts flow folder))
+ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+    FLOW_VARIANT=$(SLICE_VARIANT) $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$(TOP_WORK) \
+    FLOW_VARIANT=$(TOP_VARIANT) $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') SLICE_VARIANT=$(SLICE_VARIANT) \
+    $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
+
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-checks slice-image
+.PHONY: top-synth top-outline top-floorplan top-place
+
+# SLICE
+slice-synth:
+	$(SLICE_ORFS) synth
+
+# The outline is computed once, from the first synthesis, and then held. slice-outline computes it again.
+$(SLICE_OUTLINE):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-synth
+	mkdir -p $(dir $@)
+	$(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_outline.tcl RUN_LOG_NAME_STEM=1_3_outline run
+
+slice-outline:
+	rm -f $(SLICE_OUTLINE)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_OUTLINE)
+
+slice-floorplan: slice-synth $(SLICE_OUTLINE)
+	$(SLICE_ORFS) floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) place
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+slice-checks: slice-place
+	openroad -exit -no_init -no_splash -python $(FLOW_REPO)/scripts/check_floorplan.py \
+	    $(SLICE_RESULTS)/3_place.odb $(FLOW_REPO)/flow/qsc_slice/config.mk
+	for mode in func shift; do \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/scripts/ci_flow_checks.tcl RUN_LOG_NAME_STEM=3_checks_$$mode \
+	        CHECK_DB=$(SLICE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(FLOW_REPO)/constraints/qsc_slice.sdc \
+	        SIGNOFF_MODE=$$mode run || exit 1; \
+	done
+	$(SLICE_ORFS) 3_place.odb.def
+	python3 $(FLOW_REPO)/scripts/vt_share.py --max 25 $(SLICE_RESULTS)/3_place.odb.def
+
+slice-image: slice-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    IMAGE_FILE=$(FLOW_REPO)/build/flow/qsc_slice_$(SLICE_VARIANT)_place.png \
+	    openroad -gui -no_init -no_splash $(FLOW_REPO)/flow/save_image.tcl
+
+# TOP
+# The top needs the slice abstract and its slow and fast views (qsc_slice.lef, qsc_slice_slow.lib,
+# qsc_slice_fast.lib), from the slice results of SLICE_VARIANT or from the folder SLICE_VIEWS.
+top-synth:
+	$(TOP_ORFS) synth
+
+$(TOP_OUTLINE):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth
+	mkdir -p $(dir $@)
+	$(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_outline.tcl RUN_LOG_NAME_STEM=1_3_outline run
+
+top-outline:
+	rm -f $(TOP_OUTLINE)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_OUTLINE)
+
+top-floorplan: top-synth $(TOP_OUTLINE)
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place

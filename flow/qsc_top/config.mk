@@ -1,0 +1,66 @@
+export DESIGN_NAME = qsc_top
+export DESIGN_NICKNAME = qsc_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# SYNTHESIS
+# The slice RTL itself is left out: its Liberty view stands in for it, and the frontend would otherwise
+# hand the slice's parameters to a cell that has none.
+TOP_RTL ?= $(call design_files,qsc_top)
+ifeq ($(strip $(TOP_RTL)),)
+  $(error no top RTL: designs/qsc_top.json is missing or lists no files)
+endif
+export VERILOG_FILES := $(call mirror_all,$(filter-out %/qsc_slice.sv,$(TOP_RTL)),rtl/)
+export FLOW_SDC := $(call mirror,$(REPO_DIR)/constraints/qsc_top.sdc,$(INPUTS_DIR)/qsc_top.sdc)
+$(call write_if_changed,$(INPUTS_DIR)/flow.sdc,source $(FLOW_SDC))
+export SDC_FILE := $(INPUTS_DIR)/flow.sdc
+export SYNTH_CANONICALIZE_TCL := $(call mirror,$(FLOW_DIR)/instance_lists.tcl,$(INPUTS_DIR)/instance_lists.tcl)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The slices are one hardened block. Its abstract and per-corner views come from the slice run, and
+# the Liberty view also makes synthesis treat qsc_slice as a black box.
+SLICE_VARIANT ?= base
+SLICE_VIEWS ?= $(REPO_DIR)/build/flow/qsc_slice/results/asap7/qsc_slice/$(SLICE_VARIANT)
+MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/qsc_slice.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_fast.lib
+
+# FLOORPLAN
+export TOP_CHANNEL = 8.64
+export TOP_AREA_ALLOWANCE = 1.20
+export TOP_SPINE_UTILISATION = 0.50
+export OUTLINE_FILE = $(WORK_HOME)/outline/$(FLOW_VARIANT).mk
+-include $(OUTLINE_FILE)
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M7
+export IO_CONSTRAINTS := $(call mirror,$(FLOW_DIR)/top_pins.tcl,$(INPUTS_DIR)/top_pins.tcl)
+export POST_FLOORPLAN_TCL := $(call mirror,$(FLOW_DIR)/scan_swap.tcl,$(INPUTS_DIR)/scan_swap.tcl)
+
+export MACRO_PLACEMENT_TCL := $(call mirror,$(FLOW_DIR)/top_macros.tcl,$(INPUTS_DIR)/top_macros.tcl)
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+export TAPCELL_TCL := $(call mirror,$(FLOW_DIR)/tapcell.tcl,$(INPUTS_DIR)/tapcell.tcl)
+export PDN_TCL := $(call mirror,$(FLOW_DIR)/top_pdn.tcl,$(INPUTS_DIR)/top_pdn.tcl)
+
+# PLACEMENT
+# Chains 0 to 7 run through the slices in the RTL, and the flow stitches only chain 8 at the top. That
+# chain takes the clk_core flops first, so that it ends on clk_cfg like its ports.
+export SCAN_CHAINS = 8
+export SCAN_CLOCK_ORDER = clk_core clk_cfg
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL := $(call mirror,$(FLOW_DIR)/scan_stitch.tcl,$(INPUTS_DIR)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL := $(call mirror,$(FLOW_DIR)/connect_supply.tcl,$(INPUTS_DIR)/connect_supply.tcl)
+export POST_RESIZE_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
+
+# CLOCK TREE
+export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
+
+FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
+PLACE_STAGE_VARS += SCAN_CHAINS SCAN_CLOCK_ORDER
+$(eval $(stage_rules))

@@ -1,0 +1,31 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The spine cells get the slice grid (rails on M1 and M2, straps on M5 and M6). M7 to M9 cover the
+# whole chip, M8 and M9 carry power only. The M9 straps stand 50 um apart and alternate VDD and VSS,
+# one under each column of bumps.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 24.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default via arrays break the cut spacing above M6, hence the cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICES
+# Each slice brings its own grid up to M6 straps. The top M7 straps drop onto them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells qsc_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
