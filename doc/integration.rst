@@ -23,7 +23,8 @@ Memory controller
 
 - The controller must process messages of one queue in link order. A fill request that follows a write-back of the same queue must be answered with the written-back word.
 - The controller may answer fill requests of different queues in any order.
-- It may send a fill only while it holds a fill credit. The block grants eight after reset and one for each fill that it has taken.
+- It may send a fill only while it holds a fill credit. The block grants eight after its tag initialisation and one for each fill that it has taken.
+- It must not hold more than 255 message credits out at the block beyond the messages received.
 - Messages of type 1 (fill request) and 2 (write-back) are sent by the block only while it holds a message credit.
 
 Update engines
@@ -35,7 +36,7 @@ Update engines
 Configuration and BIST
 ----------------------
 
-- A configuration reset alone leaves the slices on the last written EPOCH_INTERVAL while the register reads its reset value. Write the register again after a configuration reset to make the two agree.
+- A reset of one domain alone leaves EPOCH_INTERVAL and the slices' copy of it different. Write the register again after either reset alone to make the two agree.
 - BIST may be started only after a core reset and before the first update request. It destroys the cached contents, so it is a power-on or maintenance step.
 
 Scan

@@ -201,7 +201,7 @@ Memory link
    * - 95:94
      - type: 1 fill request, 2 write-back (both block to controller), 3 fill (controller to block); 0 is never sent
 
-The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits after reset and one more for each fill that it has taken from its fill buffer.
+The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits once its tag initialisation has ended (at least 512 cycles after reset) and one more for each fill that it has taken from its fill buffer. It can hold at most 255 message credits: the controller must not grant more than that beyond the messages sent.
 
 The controller must process messages for one queue in link order: a fill request that follows a write-back of the same queue is answered with the written-back word. A fill answers a fill request with the current word of that queue.
 
@@ -210,7 +210,7 @@ A message from the controller whose type is not 3, whose spare bits are not zero
 AXI4-Lite registers
 -------------------
 
-Registers are 32 bits wide at word addresses. Writes honour wstrb. Reads and writes of an unmapped address answer OKAY with read data zero and change nothing. Read-only registers ignore writes. Every response is OKAY (0).
+Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. Writes honour wstrb. A command bit (BIST_CTRL.start, CLEAR) acts only when wstrb[0] is set. Reads and writes of an unmapped address answer OKAY with read data zero and change nothing. Read-only registers ignore writes. Every response is OKAY (0).
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +312,7 @@ Resets
 
 rst_core_n resets all clk_core logic: the slices, the crossbar, the return path, the link unit, the statistics counters, the BIST controller and the clk_core copy of the configuration. Every cached queue word is discarded, dirty ones included, and words that were in the write-back buffers or on the link are lost. While clk_core logic is in reset, and for the tag initialisation that follows (512 cycles), every updN_req_ready is low. No response or link message is sent and no credit is granted during reset. The controller's end of the link must be reset by rst_core_n too.
 
-rst_cfg_n resets the AXI4-Lite block and the configuration registers on clk_cfg. The slices keep running on the clk_core copy of the configuration, so a configuration reset alone changes nothing that an update port or the link sees. After it, EPOCH_INTERVAL reads 4096 while the slices still use the last value written, until the next write.
+rst_cfg_n resets the AXI4-Lite block and the configuration registers on clk_cfg. The slices keep running on the clk_core copy of the configuration, so a configuration reset alone changes nothing that an update port or the link sees. After it, EPOCH_INTERVAL reads 4096 while the slices still use the last value written, until the next write. After a core reset alone the opposite holds: the register reads the last value written while the slices use 4096. Either way a write makes the two agree.
 
 The AXI4-Lite port accepts nothing (awready, wready and arready low) while either reset is asserted, and for the two clk_cfg cycles after both are released. A transaction in progress when a reset is asserted is lost; the master must reset its side too.
 

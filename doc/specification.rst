@@ -50,9 +50,11 @@ Each update port has an ingress register with a two-entry skid buffer at the wes
 
 Each slice answers into its own response queue at the port end of the spine. The slice holds credits for that queue (8 at reset) and issues an operation that will answer only while it holds one, so stage W never waits. Each port takes one response a cycle from the heads of the eight queues whose heads are its own, round robin, into a two-entry output buffer. A port that holds rsp_ready low blocks the queues whose heads are its own.
 
-The link unit at the east edge takes one message a cycle from the slices' link queues, round robin, while it holds message credits. Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. The slice always takes a fill, because each open miss entry owns a data slot.
+The link unit at the east edge takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
 
-The AXI4-Lite block runs on clk_cfg. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. The statistics counters and the BIST controller run on clk_core. Paths between clk_cfg and clk_core are synchronous and timed with one clk_core period each way, so no synchronizer sits between them.
+The AXI4-Lite block runs on clk_cfg. It takes one write and one read at a time, so writes are at least three clk_cfg cycles apart. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. Start and clear commands cross to clk_core as a one-cycle clk_cfg strobe and act once, on its first clk_core cycle.
+
+Before it judges a BIST start, the BIST controller closes the update ports for two cycles, so a request taken in the same cycle as the start is counted as traffic and the start is refused. At the end of the march it holds bist_en for eight more cycles, samples the slices' fail flags and then asks every slice to clear its tags again. The statistics counters and the BIST controller run on clk_core. Paths between clk_cfg and clk_core are synchronous and timed with one clk_core period each way, so no synchronizer sits between them.
 
 Slice pipeline
 --------------
@@ -82,7 +84,7 @@ The miss-entry and write-back-buffer look-ups are made in RC on the registered s
 Forwards
 ~~~~~~~~
 
-Same-bank operations issue at least two cycles apart, so the operation ahead of an operation in RC is in W and writes one cycle after the later one has read.
+Same-bank operations issue at least two cycles apart, so the operation ahead of an operation in RC is in W and writes one cycle after the later one has read. The slot parity makes the banks of the two operations equal, so the forwards compare set (and way) only, and one last-written register serves both banks.
 
 - Tag word: the new tag word of the operation in W replaces the read tag word in RC when bank and set match. The whole word is taken, because a different queue in the same set still changes ranks, dirty bits and fill-pending flags. Matching on way as well would lose a neighbour's dirty bit.
 - Data word: each bank holds its last written data word, with set and way, for one cycle after W. Stage U selects it when set and hit way match. A dirty victim in RC takes the data word of the operation in W when set and way match, so a victim is never written back without the update just made to it.
@@ -137,7 +139,7 @@ A miss entry holds the queue (bank, set, tag), its way, a 64-bit data slot and a
    * - INSTALLED
      - the word is in its way; waiting updates replay
 
-An update in RC whose queue has an open entry parks behind it. An update that misses with no open entry opens one and parks as the entry's owner. With a victim, the same tag write marks the way fill pending and clears its valid and dirty bits, and sets its tag to the new queue, so no request can hit the old queue in that way while the fill is pending. A valid dirty victim is pushed into the write-back buffer. If the missing queue has an unsent entry in the write-back buffer, the entry is FILLED at once from that word; otherwise it is REQUEST. Without a victim the entry opens in WAIT_WAY.
+An update in RC whose queue has an open entry parks behind it. An update that misses with no open entry opens one and parks as the entry's owner. With a victim, the same tag write marks the way fill pending and clears its valid and dirty bits, and sets its tag to the new queue with rank zero, so no request can hit the old queue in that way while the fill is pending. A valid dirty victim is pushed into the write-back buffer at the end of U, where its word passes the same data forward as a hit. The next RC of the bank sees both the entry and the push. If the missing queue has an unsent entry in the write-back buffer, the entry is FILLED at once from that word; otherwise it is REQUEST. Without a victim the entry opens in WAIT_WAY.
 
 Fill requests and write-backs leave through one FIFO in the slice, fill requests first when both wait. A fill is matched with the SENT entry of its queue and stores its word (FILLED). The install is an operation: it writes the word into its way with valid set, dirty clear and rank zero, clears the fill-pending flag, and moves the entry to INSTALLED at the end of its RC.
 
@@ -159,7 +161,7 @@ The slice grants one request credit a cycle to the crossbar only while, with pen
 
 - credits granted and unused plus the fuller bank queue stay below the bank queue depth,
 - pending stays below the free miss entries and below the free parking slots,
-- pending plus the WAIT_WAY entries stays below the free write-back entries.
+- pending plus the WAIT_WAY entries, plus a victim push in U, stays below the free write-back entries.
 
 So every update that reaches RC finds a miss entry, a parking slot and a write-back slot, and the pipeline never stalls. A parked update keeps its entry, and a WAIT_WAY owner keeps its write-back slot, until they are used. No credit is granted during reset, tag initialisation or BIST.
 
@@ -168,10 +170,24 @@ Ranks, epochs and scrubbing
 
 Each slice counts epochs with an 8-bit counter that advances every EPOCH_INTERVAL cycles (at least 1,024). Each bank has a scrubber that requests one set every 256 cycles, in set order. A scrub operation reads the tag word, shifts the ranks and writes it back with the current stamp. It takes an idle read slot, and is forced ahead of new requests once it has waited 128 cycles. Every set is thus rewritten at least every 65,536 cycles, so no stamp ages past 64 epochs and the 8-bit stamp never wraps. Scrubbing costs at most one slot in 256 under full load.
 
+Operation details
+~~~~~~~~~~~~~~~~~
+
+- The reserved opcode passes the pipeline like a read (hit, miss, park and replay) and answers opcode_error with pointer zero. It counts as a hit or a miss.
+- parity_error can come with any opcode. count_error is judged only for an enqueue or dequeue whose word has good parity.
+- Only an applied enqueue or dequeue sets the dirty bit. Every answering hit adds one to its way's rank. An update that parks does not.
+- An install writes the fill word with the parity bits it came with, so a word corrupted in memory is reported by its next update. Every other data write recomputes parity.
+- Data ways are written only by applied updates and installs. Installs and scrubs read only the tag macro.
+- A miss filled from the write-back buffer installs a clean line and leaves the entry to drain.
+- The issue scheduler picks the next replay one cycle ahead, for the bank that reads next. A WAIT_WAY owner's retry never answers, so it takes no response credit.
+- Installs and fill requests go to the lowest-numbered ready entry. An entry is SENT once its fill request enters the slice link FIFO. Fills are registered at the slice edge.
+- A new EPOCH_INTERVAL takes effect when the running interval ends. The two scrubbers share one timer.
+- Response and link data outputs change only with a transfer, to cut toggling on the spine.
+
 Tag initialisation
 ~~~~~~~~~~~~~~~~~~
 
-After a core reset and after each BIST run, each bank writes an all-zero tag word to its 256 sets, one in each write slot, in 512 cycles. No credit is granted until both banks finish.
+After a core reset and after each BIST run, each bank writes an all-zero tag word to its 256 sets, one in each write slot, in 512 cycles. The sweep passes the pipeline as write-only operations, and nothing else issues meanwhile. No credit is granted until both banks finish. evt_init_done is low while BIST runs and until the next sweep ends.
 
 SRAM collars and BIST
 ~~~~~~~~~~~~~~~~~~~~~
@@ -205,3 +221,32 @@ Clocks, resets and test
 rst_core_n and rst_cfg_n are asynchronous inputs, each synchronized by two flip-flops in its own domain. Logic uses synchronous resets, because the kit's scan flip-flops have no asynchronous reset. The slices receive the synchronized core reset through one more register at the top.
 
 Every flip-flop is on a scan chain, and every clock gate is the kit's integrated gate behind a wrapper, with its test enable on scan_en. The modes are func (test_mode and scan_en low) and shift (both high). Chains do not mix clocks.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+We size the slice from its first synthesis. At 16 write-back entries the slice synthesizes to 23,113 cells in 3,206 um2 (runs/ 01). Scan swap, placement repair and the clock tree add area, so the outline takes 1.20 times the synthesized cell area. With the ten macros (7,022 um2) at 56% utilization the core is 90.29 x 216.00 um, or 19,502 um2, and the die 94.61 x 220.32 um with a 2.16 um margin. The 2.16 um step is a common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so every macro pin lands on an M4 track.
+
+- Bank 0 is a column of five macros on the west edge, mirrored (MY) so that its pins face east. Bank 1 is a column on the east edge in R0, pins facing west. Each column holds way 0, way 1, the tag macro, way 2 and way 3 from south to north, so the tag macro is in the middle.
+- A 4 um strip beside each column's pins is kept free of logic in global placement (soft blockage), for the hold buffers that the macro inputs need (about five an input).
+- The 57 um centre strip holds the pipeline and tables. Every way-read bus runs at most about 130 um from a macro pin to the centre.
+- All ports are on the south edge, which faces the spine, on M4 and M5.
+- Signals and the grid stay on M1 to M6. The grid has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and the macros' M4 supply strips joined from M5.
+
+Top
+~~~
+
+The top places the eight slices in two rows of four around a horizontal spine. North-row slices stand in R0 with their ports facing south, south-row slices are mirrored (MX) so their ports face north. Channels between slices are plain routing channels of at most 10 um. The spine holds the crossbar, the return path, the link unit, the registers and the BIST controller. Update ports are on the west edge within the spine band, the link on the east edge, and AXI4-Lite, clocks, resets and scan on the north edge at the centre channel.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every slice port meets a register at the top. The farthest slice port lies about 230 um along the spine from the top register that serves it. Repeated wire in ASAP7 costs about 1.2 ps/um at the slow corner, about 280 ps, and the top register adds about 60 ps of clock-to-output, so we give the top 400 ps of the 1,000 ps period and the slice the other 600 ps less uncertainty. The slice therefore has 400 ps input and output delays on every port, with a port register at each port.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+We take 3 mW for each macro (240 mW in all, an estimate) and about 120 mW of logic, so peak power is about 0.36 W, and 0.45 W at 1.25 times peak. Static drop is linear in current, so the limit of 3% at 1.25 times peak is 2.4% at peak. We give 0.4% to the slice and 1.9% to the top, 2.3% in all, which is 2.9% at 1.25 times peak. The top is fed from bumps on a 50 um pitch, alternating VDD and VSS, each modelled as source points on the straps under its footprint. The M7 to M9 straps are sized once, by an IR run on the bare top grid before placement, and are never thinned later. Figures that rest on the macros' typical-only view and the 3 mW estimate are estimates.

@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with the SDC's derates and uncertainty, ideal clocks and placement parasitics unless the row says otherwise. Cells count standard cells without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 01 first synthesis (WB_DEPTH 16)
+     - de720c1
+     - qsc_slice
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 23,113
+     - 3,206 cells, 7,022 macros
+   * - 02 slice placement
+     - 56f4824
+     - qsc_slice
+     - detailed placement
+     - +3.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,803
+     - 3,723 cells, 19,502 core
+   * - 03 top placement trial (slice view before its tree)
+     - 56f4824
+     - qsc_top
+     - detailed placement
+     - -2,654 (view artefact); top-only D pins -58.6
+     - -4,100,000
+     - not run
+     - not run
+     - not run
+     - 42,313
+     - 4,953 cells, 203,493 core
+
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_.
+
+.. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
+.. _02_slice_placement.rst: 02_slice_placement.rst
+.. _03_top_placement_trial.rst: 03_top_placement_trial.rst

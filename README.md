@@ -1,0 +1,57 @@
+# Hardwood-QSC
+
+Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 64-bit state words (head, tail, packet and byte counts, parity) of the 16K most active of 128K egress queues, takes read, enqueue and dequeue updates on four valid/ready ports at up to four a cycle, and fills and writes back lines over a 96-bit credit link to the queue-state memory controller. It is built in ASAP7 at 1.0 GHz as one top level, `qsc_top`, with eight copies of one hardened slice, `qsc_slice`, and 80 `fakeram_256x64` macros.
+
+<img src="runs/img/qsc_slice_place.png" width="120" alt="placed qsc_slice"> <img src="runs/img/qsc_top_place_trial.png" width="240" alt="qsc_top placement trial">
+
+The slice as placed (run 02) and the top's placement trial (run 03).
+
+## Status
+
+Both levels are synthesized and placed. The design is not signed off: no level has been routed yet, and `signoff` has been run only in part (lock, design, bench and mutants, and the early checks). Figures below name their run in `runs/` and the commit it was made from.
+
+| Target | Measured | Run, commit |
+| --- | --- | --- |
+| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`) | signoff bench, d6f138d |
+| hit latency at most 12 cycles | 10 cycles | signoff bench, d6f138d |
+| clk_core 1.0 GHz at SS with OCV, slice | WNS +3.8 ps after placement, ideal clocks | 02, 56f4824 |
+| clk_core 1.0 GHz at SS with OCV, top | not yet measured: the trial used a slice view without its clock tree (top's own D pins -58.6 ps) | 03, 56f4824 |
+| hold at FF | not run | |
+| SLVT at most 25% of cells | 7.1% (slice) | 02, 56f4824 |
+| slice at 56% utilization, rectangular | 55.1% after placement, 90.29 x 216.00 um core | 02, 56f4824 |
+| slice cells about 26,000 | 23,803 placed before the clock tree | 02, 56f4824 |
+| top: 2 x 4 slices, channels at most 10 um | placed, trial | 03, 56f4824 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | not run | |
+| routing, DRC, LVS, antennas | not run | |
+| scan shift and BIST on final netlists | not run (BIST passes on RTL, bench `test=bist`) | |
+
+Closed: the specification, interface, integration notes and review table (`doc/`); the full RTL of both levels; the self-checking bench (twelve runs, all passing on the RTL); the four-state run; the slice's floorplan, grid, scan and placement; the CI flow through slice placement.
+
+Open: see `signoff/pending`. In short: mutants at 25 of 30 (26 needed), the top's timing with a real slice view, the top's scan chains per clock, the counter pipeline's place in the slice, and everything from the clock tree on.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs a level off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur from Debian.
+
+## Use
+
+The test command, which `.ci/run` calls:
+
+    make test
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, and `signoff run --early` on both levels.
+
+Other targets: `make slice-place`, `make top-place`, `make four-state`, `make model` (protocol models, outside CI) and `make signoff`.
+
+## Layout
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/` | bench, reference model, macro model, protocol models |
+| `constraints/` | SDC for both levels, func and shift modes |
+| `flow/` | ORFS configurations and hooks (floorplan, grid, scan, placement) |
+| `scripts/`, `tests/` | own checks and the four-state run |
+| `signoff/` | sign-off configurations, locked limits, pending list |
+| `doc/` | specification, interface, integration notes, design review, protocol models |
+| `runs/` | run table and records |
