@@ -46,3 +46,8 @@ reason = "AXI4-Lite byte offsets of word registers, and data bits above the wide
 what = "constant_output"
 names = ["upd*_rsp_data[38]", "upd*_rsp_data[39]", "mem_req_data[81]", "mem_req_data[82]", "mem_req_data[83]", "mem_req_data[84]", "mem_req_data[85]", "mem_req_data[86]", "mem_req_data[87]", "mem_req_data[88]", "mem_req_data[89]", "mem_req_data[90]", "mem_req_data[91]", "mem_req_data[92]", "mem_req_data[93]", "cfg_bresp", "cfg_rresp"]
 reason = "spare bits of the response and link formats are zero, and every AXI4-Lite response is OKAY"
+
+[[fault]]
+patch = "tests/faults/four_state_unreset_valid.patch"
+command = "tests/four_state/run.sh build/four_state_fault"
+says = "FOUR-STATE FAIL"
