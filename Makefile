@@ -21,6 +21,7 @@ early:
 
 # PROTOCOL MODELS (outside CI)
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/model
 
 # SIGN-OFF (outside CI)
