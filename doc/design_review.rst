@@ -109,7 +109,7 @@ Second review
      - serious
      - An update parked on a full set has left RC, so a credit rule that counts only requests before RC lets a later request take the last miss entry, and the replay then finds none.
      - Every miss opens an entry, a set without a victim included (WAIT_WAY), so a parked update always holds its entry, and a WAIT_WAY owner holds a write-back slot.
-     - bench ``test=credits``; pipeline model variant
+     - bench ``test=credits`` (the one-bank pipeline model cannot reach it)
    * - DR-17
      - serious
      - Credits start at zero and are sent as pulses. If the two link ends leave reset in different cycles, the first pulses of one end reach the other while it is still in reset and are lost for good.
