@@ -26,6 +26,8 @@ module qsc_mem_ctrl (
   int              block_since     = 0;
   int              reset_cycles    = 0;
   int              block_reset_cycles = 0;
+  int              chosen          = -1;
+  int              due_count       = 0;
 
   initial begin
     req_credit = 1'b0;
@@ -35,6 +37,22 @@ module qsc_mem_ctrl (
 
   function automatic bit [95:0] noise();
     return {$urandom, $urandom, $urandom};
+  endfunction
+
+  // Picks the answer to send: the oldest that is due, or any due one when
+  // reordering is on (each queue has one fill outstanding at most).
+  function automatic int due_answer();
+    chosen = -1;
+    due_count = 0;
+    foreach (answers[i])
+      if (answers[i].due <= cycle) begin
+        due_count++;
+        if (chosen < 0 || (fill_reorder && pick(due_count) == 0))
+          chosen = i;
+        if (!fill_reorder)
+          break;
+      end
+    return chosen;
   endfunction
 
   // BLOCK TO CONTROLLER
@@ -68,7 +86,7 @@ module qsc_mem_ctrl (
       a.msg.qid   = m.qid;
       a.msg.word  = memory_word(m.qid);
       a.due = cycle + longint'(fill_latency) + longint'(pick(fill_jitter + 1));
-      if (a.due < last_due)
+      if (!fill_reorder && a.due < last_due)
         a.due = last_due;
       last_due = a.due;
       answers.push_back(a);
@@ -137,9 +155,10 @@ module qsc_mem_ctrl (
         rsp_valid <= 1'b1;
         rsp_data  <= inject_queue.pop_front().data;
         fill_credits--;
-      end else if (answers.size() != 0 && answers[0].due <= cycle && fill_credits > 0) begin
+      end else if (answers.size() != 0 && fill_credits > 0 && due_answer() >= 0) begin
         answer_t a;
-        a = answers.pop_front();
+        a = answers[chosen];
+        answers.delete(chosen);
         rsp_valid <= 1'b1;
         rsp_data  <= a.msg;
         fill_credits--;

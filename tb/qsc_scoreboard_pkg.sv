@@ -9,10 +9,11 @@ package qsc_scoreboard_pkg;
     req_t            req         = '0;
     longint unsigned accepted    = 0;
     bit              predicted   = 1'b0;
-    bit [63:0]       word_ahead      = '0;   // queue word ahead of it, when predicted
+    bit [63:0]       word_ahead  = '0;   // queue word ahead of it, when predicted
     rsp_t            expected    = '0;
     bit              miss_known  = 1'b0;
     bit              first       = 1'b0;  // first request of its queue since the cache was emptied
+    bit              hit_by_rule = 1'b0;  // hit expected only while its set holds four queues or fewer
     bit              answered    = 1'b0;
     rsp_t            rsp         = '0;
     longint unsigned answered_at = 0;
@@ -35,6 +36,12 @@ package qsc_scoreboard_pkg;
     int        miss_override = -1;  // directed expectation for the next request
   endclass
 
+  typedef struct {
+    longint unsigned accepted;
+    longint unsigned answered;
+    rsp_t            rsp;
+  } answer_record_t;
+
   class qsc_scoreboard;
 
     qsc_queue queues [bit [16:0]];
@@ -48,6 +55,11 @@ package qsc_scoreboard_pkg;
     longint unsigned fill_requests = 0, writebacks = 0, link_errors = 0;
     longint unsigned responses = 0;
     longint unsigned accepts = 0;
+    longint unsigned miss_checked = 0;
+    longint unsigned mixed_groups = 0;
+    longint unsigned words_checked = 0;  // write-backs matched against the history
+
+    answer_record_t answer_log [$];   // since the counters were last cleared
 
     bit measure_latency = 1'b0;
     int latency_max     = 0;
@@ -97,7 +109,7 @@ package qsc_scoreboard_pkg;
       qsc_op     op = new();
       bit        other_port = 1'b0;
       bit [63:0] next;
-      rsp_t      exp;
+      rsp_t      model_rsp;
 
       op.id       = next_id++;
       op.port     = port;
@@ -142,19 +154,20 @@ package qsc_scoreboard_pkg;
       end
 
       op.word_ahead = q.word;
-      apply(q.word, req, next, exp);
+      apply(q.word, req, next, model_rsp);
       if (q.miss_override >= 0) begin
-        exp.miss = q.miss_override[0];
+        model_rsp.miss = q.miss_override[0];
         op.miss_known = 1'b1;
         q.miss_override = -1;
       end else if (op.first) begin
-        exp.miss = 1'b1;
+        model_rsp.miss = 1'b1;
         op.miss_known = 1'b1;
       end else if (cached_for_sure(q) && q.open.size() == 0) begin
-        exp.miss = 1'b0;
+        model_rsp.miss = 1'b0;
         op.miss_known = 1'b1;
+        op.hit_by_rule = 1'b1;
       end
-      op.expected  = exp;
+      op.expected  = model_rsp;
       op.predicted = 1'b1;
       q.word = next;
       if (q.history[$] != next)
@@ -194,6 +207,7 @@ package qsc_scoreboard_pkg;
       op.answered_at = at;
       op.valid_at    = valid_at;
 
+      answer_log.push_back('{op.accepted, at, rsp});
       if (rsp.miss) misses++; else hits++;
       if (rsp.parity_error) parity_errors++;
       if (rsp.count_error) count_errors++;
@@ -206,6 +220,11 @@ package qsc_scoreboard_pkg;
         if (int'(valid_at - op.accepted) > latency_max)
           latency_max = int'(valid_at - op.accepted);
       end
+
+      // a fifth queue of the set accepted later on another port may still
+      // have reached the slice first
+      if (op.hit_by_rule && lines_used(q.qid) > 4)
+        op.miss_known = 1'b0;
 
       if (op.predicted)
         check(op);
@@ -224,8 +243,11 @@ package qsc_scoreboard_pkg;
     endfunction
 
     function automatic void check(qsc_op op);
+      if (op.miss_known)
+        miss_checked++;
       if (!same_rsp(op.expected, op.rsp, op.miss_known))
-        fail($sformatf("port %0d: %s qid=%05h len=%0d ptr=%04h accepted at %0d, word ahead %s\n  expected %s%s\n  got      %s",
+        fail($sformatf({"port %0d: %s qid=%05h len=%0d ptr=%04h accepted at %0d, word ahead %s\n",
+                        "  expected %s%s\n  got      %s"},
                        op.port, op_name(op.req.op), op.req.qid, op.req.len, op.req.ptr, op.accepted,
                        word_text(op.word_ahead), rsp_text(op.expected), op.miss_known ? "" : " (miss free)",
                        rsp_text(op.rsp)));
@@ -267,7 +289,7 @@ package qsc_scoreboard_pkg;
         for (int p = start_port; p < 4 && !advanced; p++) begin
           qsc_op     candidate;
           bit [63:0] next;
-          rsp_t      exp;
+          rsp_t      model_rsp;
           bit        allowed = 1'b1;
           if (pos[p] >= lanes[p].size())
             continue;
@@ -278,9 +300,9 @@ package qsc_scoreboard_pkg;
           if (!allowed)
             continue;
           nodes++;
-          apply(words[$], candidate.req, next, exp);
-          exp.miss = (cold && depth == 0);
-          if (same_rsp(exp, candidate.rsp, cold && depth == 0)) begin
+          apply(words[$], candidate.req, next, model_rsp);
+          model_rsp.miss = (cold && depth == 0);
+          if (same_rsp(model_rsp, candidate.rsp, cold && depth == 0)) begin
             choice.push_back(p);
             words.push_back(next);
             pos[p]++;
@@ -299,8 +321,8 @@ package qsc_scoreboard_pkg;
       end
 
       if (!found) begin
-        string text = $sformatf("queue %05h: no order of the requests from several ports explains the responses (base %s)",
-                                q.qid, word_text(q.mixed_base));
+        string text = $sformatf("queue %05h: no order of the requests from several ports explains %s (base %s)",
+                                q.qid, "the responses", word_text(q.mixed_base));
         foreach (q.mixed_ops[i])
           text = {text, $sformatf("\n  port %0d %s len=%0d ptr=%04h acc@%0d rsp@%0d: %s", q.mixed_ops[i].port,
                                   op_name(q.mixed_ops[i].req.op), q.mixed_ops[i].req.len, q.mixed_ops[i].req.ptr,
@@ -312,6 +334,7 @@ package qsc_scoreboard_pkg;
       for (int i = 1; i < words.size(); i++)
         if (q.history[$] != words[i])
           q.history.push_back(words[i]);
+      mixed_groups++;
       q.word  = words[$];
       q.mixed = 1'b0;
       q.mixed_ops.delete();
@@ -351,8 +374,10 @@ package qsc_scoreboard_pkg;
       if (found < 0)
         fail($sformatf("write-back of queue %05h holds %s, not a word the queue went through since %s",
                        qid, word_text(word), word_text(q.history[q.wb_index])));
-      else
+      else begin
         q.wb_index = found;
+        words_checked++;
+      end
     endfunction
 
     // CACHE EMPTIED
@@ -379,6 +404,7 @@ package qsc_scoreboard_pkg;
     endfunction
 
     function automatic void clear_tallies();
+      answer_log.delete();
       hits = 0; misses = 0; parity_errors = 0; count_errors = 0; opcode_errors = 0;
       fill_requests = 0; writebacks = 0; link_errors = 0;
     endfunction

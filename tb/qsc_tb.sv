@@ -231,6 +231,10 @@ module qsc_tb;
     tx_queue[port].push_back(req_make(qid, op, l, p));
   endfunction
 
+  function automatic longint unsigned accepted_sum();
+    return accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+  endfunction
+
   function automatic bit [1:0] mixed_op();
     int unsigned r = pick(100);
     if (r < 20) return OP_READ;
@@ -246,7 +250,8 @@ module qsc_tb;
     return qid_make(slice, bank, set, tag);
   endfunction
 
-  // queues never used before in this run, one line at a time, at most four a line
+  // queues never used before in this run, spread over lines, at most four a line
+  // for the first 512 of a slice
   int fresh_index [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
 
   function automatic bit [16:0] fresh_qid(int slice);
@@ -353,6 +358,7 @@ module qsc_tb;
   endtask
 
   task automatic check_counters(string when);
+    bit [31:0] local_fills;
     reg_expect(REG_HITS,          32'(sb.hits),          {when, ": HITS"});
     reg_expect(REG_MISSES,        32'(sb.misses),        {when, ": MISSES"});
     reg_expect(REG_FILL_REQUESTS, 32'(sb.fill_requests), {when, ": FILL_REQUESTS"});
@@ -361,7 +367,40 @@ module qsc_tb;
     reg_expect(REG_COUNT_ERRORS,  32'(sb.count_errors),  {when, ": COUNT_ERRORS"});
     reg_expect(REG_OPCODE_ERRORS, 32'(sb.opcode_errors), {when, ": OPCODE_ERRORS"});
     reg_expect(REG_LINK_ERRORS,   32'(sb.link_errors),   {when, ": LINK_ERRORS"});
+
+    // Every local fill takes its word from a write-back entry, and every such
+    // entry is sent once the link is idle.
+    reg_read(REG_LOCAL_FILLS, local_fills);
+    if (local_fills > sb.misses || (sb.writebacks == 0 && local_fills != 0))
+      fail($sformatf("%s: LOCAL_FILLS %0d with %0d misses and %0d write-backs", when, local_fills, sb.misses,
+                     sb.writebacks));
   endtask
+
+  // A counter read during traffic returns the count as of the edge that took
+  // the address: at least every event answered before it and at most every
+  // event of a request accepted before it.
+  function automatic void counter_bounds(bit [11:0] addr, bit [31:0] value, longint unsigned taken_at);
+    longint unsigned low = 0;
+    longint unsigned high = 0;
+    foreach (sb.answer_log[i]) begin
+      rsp_t r = sb.answer_log[i].rsp;
+      bit   counted;
+      case (addr)
+        REG_HITS:          counted = !r.miss;
+        REG_MISSES:        counted = r.miss;
+        REG_PARITY_ERRORS: counted = r.parity_error;
+        REG_COUNT_ERRORS:  counted = r.count_error;
+        default:           counted = r.opcode_error;
+      endcase
+      if (counted && sb.answer_log[i].answered + 1 < taken_at)
+        low++;
+      if (counted && sb.answer_log[i].accepted < taken_at)
+        high++;
+    end
+    if (value < low || value > high)
+      fail($sformatf("counter %03h read %0d during traffic at cycle %0d, expected %0d to %0d", addr, value,
+                     taken_at, low, high));
+  endfunction
 
   task automatic wait_init_done(int limit = 2000);
     bit [31:0] status = '0;
@@ -477,12 +516,14 @@ module qsc_tb;
     drain();
     if (fill_credits != 8)
       fail($sformatf("controller holds %0d fill credits at rest, expected 8", fill_credits));
-    note($sformatf("%0d requests, %0d responses, %0d link messages", sb.accepts, sb.responses, msg_count));
+    note($sformatf({"%0d requests, %0d responses (%0d with the miss bit judged), %0d link messages, ",
+                    "%0d write-back words matched, %0d orders across ports settled"},
+                   sb.accepts, sb.responses, sb.miss_checked, msg_count, sb.words_checked, sb.mixed_groups));
     if (fail_count == 0)
       $display("BENCH PASS");
     else begin
-      $error("BENCH FAIL: %0d failures", fail_count);
       $display("BENCH FAIL");
+      $error("%0d failures", fail_count);
     end
     $finish;
   endtask
@@ -514,10 +555,10 @@ module qsc_tb;
     // THROUGHPUT
     push_spread(700, 2, 2);
     wait_cycles(100);
-    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    accepted_before = accepted_sum();
     start = cycle;
     wait_cycles(400);
-    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+    rate = real'(accepted_sum() - accepted_before)
            / real'(cycle - start);
     $display("FIGURE hit_updates_per_cycle %0.3f", rate);
     if (rate < 3.5)
@@ -558,23 +599,49 @@ module qsc_tb;
       drain();
     end
     foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+
+    // ONE BANK FROM ALL PORTS WITH RESPONSES HELD
+    // With every response held, acceptance must stop once the slice's
+    // response credits, its bank queue and the buffers on the way are full.
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        send(p, qid_make(3, 1, 20 + k, p), OP_ENQUEUE, 1 + pick(64));
+    drain();
+    for (int round = 0; round < 2; round++) begin
+      longint unsigned held_from = accepted_sum();
+      longint unsigned held_count;
+      foreach (rsp_hold[p]) rsp_hold[p] = 1'b1;
+      for (int i = 0; i < 30; i++)
+        for (int p = 0; p < 4; p++)
+          send(p, qid_make(3, 1, 20 + pick(4), p), mixed_op(), 1 + pick(64));
+      wait_cycles(150);
+      held_count = accepted_sum() - held_from;
+      note($sformatf("one bank, responses held: %0d requests taken", held_count));
+      if (held_count < 16 || held_count > 40)
+        fail($sformatf("one bank with responses held: %0d requests taken, expected 16 to 40", held_count));
+      foreach (rsp_hold[p]) rsp_hold[p] = 1'b0;
+      foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = (round == 0) ? 100 : 50;
+      drain();
+    end
+    foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
   endtask
 
   // WORKLOAD
   task automatic test_workload();
     int        next_tag [bit [11:0]];
     real       rate;
-    longint unsigned from_cycle, to_cycle, accepted_before;
+    longint unsigned from_cycle, to_cycle, accepted_before, messages_before;
 
     wait_init_done();
     fill_latency = 12;
     warm_pool(2, 2);
 
-    // Hot queues hit; one request in ten goes to a new queue in four sets that
-    // are soon full, so almost every such miss also writes a dirty word back.
+    // Hot queues hit; one request in seven goes to a new queue in four sets
+    // that are soon full, so almost every such miss also writes a dirty word
+    // back and the link to the controller runs close to one message a cycle.
     for (int j = 0; j < 3000; j++)
       for (int p = 0; p < 4; p++) begin
-        if (chance(10)) begin
+        if (chance(14)) begin
           bit [16:0] cold = spread_qid(p, j, 16, 4, 0);
           bit [11:0] line = cold[11:0];
           if (!next_tag.exists(line))
@@ -591,14 +658,17 @@ module qsc_tb;
 
     wait_cycles(500);
     from_cycle = cycle;
-    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    accepted_before = accepted_sum();
+    messages_before = msg_count;
     $display("FIGURE workload_from_ns %0.0f", $realtime);
     wait_cycles(2100);
     to_cycle = cycle;
     $display("FIGURE workload_to_ns %0.0f", $realtime);
-    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+    rate = real'(accepted_sum() - accepted_before)
            / real'(to_cycle - from_cycle);
     $display("FIGURE workload_updates_per_cycle %0.3f", rate);
+    $display("FIGURE workload_link_messages_per_cycle %0.3f",
+             real'(msg_count - messages_before) / real'(to_cycle - from_cycle));
     if (!tx_queue[0].size() || !tx_queue[1].size() || !tx_queue[2].size() || !tx_queue[3].size())
       fail("workload: a port ran dry inside the window");
     drain();
@@ -870,6 +940,7 @@ module qsc_tb;
     inject(MSG_WRITEBACK, 13'd0, fresh_qid(2), {$urandom, $urandom});
     inject(MSG_FILL, 13'h1000, fresh_qid(3), {$urandom, $urandom});
     inject(MSG_FILL, 13'd0, o, word_make(15'h1234, 15'h4321, 14'd77, 18'd777));
+    inject(MSG_FILL, 13'd0, fresh_qid(4), word_make(15'h0101, 15'h0202, 14'd3, 18'd33));
     wait_cycles(40);
     send(0, o, OP_READ);
     send(0, o, OP_ENQUEUE);
@@ -966,6 +1037,29 @@ module qsc_tb;
     drain();
     fill_latency = 8;
 
+    // FULL SETS WITH FILLS OUT OF ORDER
+    // Two sets of one slice get seven new queues each, so owners wait for a
+    // way while fills return in any order.
+    fill_reorder = 1'b1;
+    fill_latency = 20;
+    fill_jitter  = 60;
+    for (int round = 0; round < 2; round++) begin
+      for (int t = 0; t < 7; t++)
+        for (int k = 0; k < 2; k++) begin
+          send(k, qid_make(2 + round, k, 132 + round, t), OP_ENQUEUE);
+          send(2 + k, qid_make(6, k, 134 + round, t), OP_ENQUEUE);
+        end
+      for (int t = 0; t < 7; t++)
+        for (int k = 0; k < 2; k++) begin
+          send(k, qid_make(2 + round, k, 132 + round, t), mixed_op());
+          send(2 + k, qid_make(6, k, 134 + round, t), mixed_op());
+        end
+      drain();
+    end
+    fill_reorder = 1'b0;
+    fill_jitter  = 0;
+    fill_latency = 8;
+
     // SAME QUEUE ON ONE PORT ACROSS MISSES, RESPONSES HELD BACK
     rsp_ready_percent[2] = 25;
     for (int i = 0; i < 60; i++)
@@ -1025,6 +1119,21 @@ module qsc_tb;
       drain();
     end
 
+    // PARKING SLOTS FULL
+    // With the link stalled, eight new queues of slice 7 take every miss
+    // entry and their followers ask for more parking slots than there are.
+    fill_latency = 8;
+    credit_withhold = 1'b1;
+    for (int k = 0; k < 8; k++)
+      for (int i = 0; i < 4; i++)
+        send(k % 2, qid_make(7, k % 2, 150 + k, 0), i == 0 ? OP_ENQUEUE : mixed_op());
+    for (int i = 0; i < 12; i++)
+      send(2 + i % 2, fresh_qid(7), OP_ENQUEUE);
+    wait_cycles(200);
+    credit_withhold = 1'b0;
+    drain();
+    check_counters("after full parking");
+
     // CASE C: THE TWO ENDS LEAVE RESET IN DIFFERENT CYCLES
     push_churn(80);
     wait_cycles(60);
@@ -1049,11 +1158,11 @@ module qsc_tb;
 
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
-    ready_forbidden = 1'b1;
     credit_pulses = fill_rsp_credit_pulses;
     reg_read(REG_BIST_STATUS, status);
     if (status[3:0] != 4'b0001 || status[15:8] != 0)
       fail($sformatf("%s: BIST_STATUS %08h just after start, expected busy only", what, status));
+    ready_forbidden = 1'b1;
 
     // a request waits at port 1 for the whole run
     send(1, fresh_qid(2), OP_ENQUEUE);
@@ -1163,7 +1272,7 @@ module qsc_tb;
     push_spread(400, 2, 2);
     random_ops(100, 150);
     wait_cycles(100);
-    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    accepted_before = accepted_sum();
     start = cycle;
     @(negedge clk_core);
     rst_cfg_n = 1'b0;
@@ -1175,10 +1284,10 @@ module qsc_tb;
       fail($sformatf("EPOCH_INTERVAL reads %0d after a configuration reset, expected 4096", data));
     if (u_axi.ready_at > release_at + 12)
       fail($sformatf("first AXI read taken %0d cycles after configuration reset release", u_axi.ready_at - release_at));
-    if (accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before
+    if (accepted_sum() - accepted_before
         < 3 * (cycle - start))
       fail($sformatf("update traffic slowed during a configuration reset: %0d requests in %0d cycles",
-                     accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before,
+                     accepted_sum() - accepted_before,
                      cycle - start));
     drain();
 
@@ -1214,6 +1323,9 @@ module qsc_tb;
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] data;
+    bit [11:0]       read_addr [$];
+    bit [31:0]       read_value [$];
+    longint unsigned read_at [$];
     bit [11:0] unmapped [10] = '{12'h018, 12'h01C, 12'h020, 12'h0FC, 12'h124, 12'h128, 12'h200, 12'h400, 12'h800,
                                  12'hFFC};
 
@@ -1293,8 +1405,18 @@ module qsc_tb;
           if (data < last[i])
             fail($sformatf("counter %03h went back from %0d to %0d", counters[i], last[i], data));
           last[i] = data;
+          if (counters[i] inside {REG_HITS, REG_MISSES, REG_PARITY_ERRORS, REG_COUNT_ERRORS, REG_OPCODE_ERRORS}) begin
+            read_addr.push_back(counters[i]);
+            read_value.push_back(data);
+            read_at.push_back(u_axi.ready_at);
+          end
         end
       drain();
+      foreach (read_addr[i])
+        counter_bounds(read_addr[i], read_value[i], read_at[i]);
+      read_addr.delete();
+      read_value.delete();
+      read_at.delete();
       check_counters($sformatf("counters round %0d", round));
       if (round == 1) begin
         reg_write(REG_CLEAR, 32'h1, 4'h0);
@@ -1304,6 +1426,23 @@ module qsc_tb;
         check_counters("after CLEAR");
       end
     end
+
+    // WRITES THAT MUST CHANGE NOTHING, WITH COUNTERS AWAY FROM ZERO
+    random_ops(200, 160);
+    drain();
+    foreach (unmapped[i])
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+    reg_write(REG_MISSES, 32'h0);
+    reg_write(REG_FILL_REQUESTS, 32'h0);
+    reg_write(REG_LOCAL_FILLS, 32'hFFFF_FFFF);
+    reg_write(REG_BIST_CTRL, 32'hFFFF_FFFE);
+    reg_write(REG_CLEAR, 32'hFFFF_FFFC);
+    wait_cycles(8);
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after writes elsewhere");
+    reg_expect(REG_STATUS, 32'h5, "STATUS after writes elsewhere");
+    reg_expect(REG_EPOCH_INTERVAL, EPOCH_RESET, "EPOCH_INTERVAL after writes elsewhere");
+    check_counters("after writes elsewhere");
+
     u_axi.aw_lag_max = 0;
     u_axi.w_lag_max  = 0;
     u_axi.b_lag_max  = 0;
@@ -1368,9 +1507,9 @@ module qsc_tb;
     sb.measure_latency = 1'b1;
     push_spread(1400, 4, 2);
     wait_cycles(100);
-    accepted_before = accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3];
+    accepted_before = accepted_sum();
     wait_cycles(1000);
-    rate = real'(accepted_total[0] + accepted_total[1] + accepted_total[2] + accepted_total[3] - accepted_before)
+    rate = real'(accepted_sum() - accepted_before)
            / 1000.0;
     drain();
     sb.measure_latency = 1'b0;
@@ -1398,14 +1537,17 @@ module qsc_tb;
 
   // RANDOM
   task automatic test_random();
-    bit [31:0] last_hits = 0;
-    bit [31:0] data;
+    bit [31:0]       last_hits = 0;
+    bit [31:0]       data;
+    bit [31:0]       hits_read [$];
+    longint unsigned hits_read_at [$];
 
     wait_init_done();
     for (int phase = 0; phase < 12; phase++) begin
       bit shared = (phase % 3 == 1);
       fill_latency = 4 + pick(50);
-      fill_jitter  = pick(8);
+      fill_reorder = chance(50);
+      fill_jitter  = fill_reorder ? pick(60) : pick(8);
       foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = chance(50) ? 100 : 30 + pick(70);
       foreach (req_gap_percent[p]) req_gap_percent[p] = chance(50) ? 0 : pick(60);
       for (int i = 0; i < 240; i++) begin
@@ -1429,16 +1571,24 @@ module qsc_tb;
         if (data < last_hits)
           fail($sformatf("HITS went back from %0d to %0d", last_hits, data));
         last_hits = data;
+        hits_read.push_back(data);
+        hits_read_at.push_back(u_axi.ready_at);
       end
-      if (shared)
+      if (shared) begin
         drain();
-      else
+        foreach (hits_read[i])
+          counter_bounds(REG_HITS, hits_read[i], hits_read_at[i]);
+        hits_read.delete();
+        hits_read_at.delete();
+        check_counters($sformatf("random phase %0d", phase));
+      end else
         while (!tx_idle())
           wait_cycles(1);
     end
     drain();
     foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
     foreach (req_gap_percent[p]) req_gap_percent[p] = 0;
+    fill_reorder = 1'b0;
     fill_jitter = 0;
     fill_latency = 8;
   endtask

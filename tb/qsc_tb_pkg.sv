@@ -46,6 +46,7 @@ package qsc_tb_pkg;
   bit [63:0] memory [bit [16:0]];  // queue words held by the controller
   int  fill_latency       = 8;
   int  fill_jitter        = 0;
+  bit  fill_reorder       = 1'b0;  // fills of different queues may overtake each other
   int  link_capacity      = 8;     // message credits the controller keeps out
   bit  credit_withhold    = 1'b0;
   int  first_credit_delay = 16;
