@@ -88,5 +88,5 @@ $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(INPUTS_DIR)/place.stamp $(POST_GLOBA
 $(RESULTS_PATH)/3_3_place_gp.odb: $(INPUTS_DIR)/place.stamp $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_PATH)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(RESULTS_PATH)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(RESULTS_PATH)/4_1_cts.odb: $(INPUTS_DIR)/cts.stamp $(POST_CTS_TCL) $(FLOW_SDC)
+$(RESULTS_PATH)/4_1_cts.odb: $(INPUTS_DIR)/cts.stamp $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_SDC)
 endef

@@ -27,8 +27,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$
     FLOW_VARIANT=$(TOP_VARIANT) $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') SLICE_VARIANT=$(SLICE_VARIANT) \
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
-.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-checks slice-image
-.PHONY: top-synth top-outline top-floorplan top-place
+.PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
+.PHONY: slice-timing slice-cts-image
+.PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
 
 # SLICE
 slice-synth:
@@ -53,6 +54,15 @@ slice-place: slice-floorplan
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
 
+# The views come from the tree-built slice, each corner in a session of its own.
+SLICE_VIEW_SOURCE = 4_cts
+SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)
+slice-views:
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_views.tcl RUN_LOG_NAME_STEM=4_views_$$corner run || exit 1; \
+	done
+
 slice-checks: slice-place
 	openroad -exit -no_init -no_splash -python $(FLOW_REPO)/scripts/check_floorplan.py \
 	    $(SLICE_RESULTS)/3_place.odb $(FLOW_REPO)/flow/qsc_slice/config.mk
@@ -67,6 +77,17 @@ slice-checks: slice-place
 slice-image: slice-place
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb \
 	    IMAGE_FILE=$(FLOW_REPO)/build/flow/qsc_slice_$(SLICE_VARIANT)_place.png \
+	    openroad -gui -no_init -no_splash $(FLOW_REPO)/flow/save_image.tcl
+
+slice-timing:
+	for corner in slow fast; do \
+	    TIMING_CORNER=$$corner TIMING_SOURCE=4_cts $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl \
+	        RUN_LOG_NAME_STEM=4_timing_func_$$corner run || exit 1; \
+	done
+
+slice-cts-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(SLICE_RESULTS)/4_cts.odb \
+	    IMAGE_FILE=$(FLOW_REPO)/build/flow/qsc_slice_$(SLICE_VARIANT)_cts.png \
 	    openroad -gui -no_init -no_splash $(FLOW_REPO)/flow/save_image.tcl
 
 # TOP
@@ -89,3 +110,17 @@ top-floorplan: top-synth $(TOP_OUTLINE)
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+# Only the scan chain rules apply to the top so far.
+top-checks:
+	openroad -exit -no_init -no_splash -python $(FLOW_REPO)/scripts/check_floorplan.py \
+	    $(TOP_RESULTS)/3_place.odb $(FLOW_REPO)/flow/qsc_top/config.mk
+
+top-timing:
+	TIMING_CORNER=slow TIMING_SOURCE=3_place \
+	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl RUN_LOG_NAME_STEM=3_timing_func_slow run
+
+top-image:
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \
+	    IMAGE_FILE=$(FLOW_REPO)/build/flow/qsc_top_$(TOP_VARIANT)_place.png \
+	    openroad -gui -no_init -no_splash $(FLOW_REPO)/flow/save_image.tcl

@@ -1,22 +1,26 @@
 # SCAN STITCH
-# The flops are split by x into one part a chain, and each chain runs up and down columns of its part so
-# that it starts and ends near the south edge, where the scan ports are. SCAN_CHAINS names the chains
-# that the flow stitches (default: every scan_in port). A single chain takes its flops clock by clock,
-# in the order of SCAN_CLOCK_ORDER, so that it crosses between clock domains once and ends in the
-# domain of its scan_out port.
+# Each clock's flops are split by x into one part a chain, and each chain runs up and down columns of
+# its part. SCAN_CLOCK_CHAINS gives each clock its chains, as CLOCK:CHAIN,CHAIN and so on, so that no
+# chain mixes clocks. Without it, every scan_in port starts a chain and all flops share them. A chain
+# whose scan_out port hangs on a hardened block carries on from that block's chain through its part.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set columns_per_chain 4
 
-if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
-    set chain_ids $::env(SCAN_CHAINS)
+set groups {}
+if {[info exists ::env(SCAN_CLOCK_CHAINS)] && $::env(SCAN_CLOCK_CHAINS) ne ""} {
+    foreach entry $::env(SCAN_CLOCK_CHAINS) {
+        lassign [split $entry :] clock chain_list
+        dict set groups $clock [split $chain_list ,]
+    }
 } else {
     set chain_ids {}
     while {[$block findBTerm "scan_in\[[llength $chain_ids]\]"] ne "NULL"} {
         lappend chain_ids [llength $chain_ids]
     }
+    dict set groups * $chain_ids
 }
-set chains [llength $chain_ids]
-if {$chains == 0} {
+if {[llength [concat {*}[dict values $groups]]] == 0} {
     error "scan_stitch: the block has no scan_in ports"
 }
 
@@ -58,14 +62,16 @@ proc clock_port {inst} {
     return ""
 }
 
-set flops {}
+set flops_by_clock {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDFHx} [[$inst getMaster] getName]]} continue
+    set clock [clock_port $inst]
+    if {![dict exists $groups *] && ![dict exists $groups $clock]} {
+        error "scan_stitch: [$inst getName] is clocked by '$clock', which has no chain"
+    }
+    if {[dict exists $groups *]} { set clock * }
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y [clock_port $inst]]
-}
-if {[llength $flops] < 2 * $chains} {
-    error "scan_stitch: only [llength $flops] scan flops for $chains chains"
+    dict lappend flops_by_clock $clock [list $inst $x $y]
 }
 
 # The first stage of a synchroniser is the qsc_sync flop whose D does not come from another flop of the
@@ -88,6 +94,27 @@ proc sync_first_stage {inst sync_paths} {
     return 0
 }
 
+# CHAIN STARTS
+# A chain starts at its scan_in port, or at the hardened block pin that drives its scan_out port. The
+# block pin is placed by now, the ports are not.
+proc chain_start {block chain} {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_out eq "NULL" || $scan_in eq "NULL"} {
+        error "scan_stitch: scan_in\[$chain\] or scan_out\[$chain\] is missing"
+    }
+    set net [$scan_out getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set box [$iterm getBBox]
+                return [list $net [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+            }
+        }
+    }
+    return [list [$scan_in getNet] "" ""]
+}
+
 # ORDER
 proc serpentine {part columns} {
     set count [llength $part]
@@ -102,44 +129,48 @@ proc serpentine {part columns} {
     return $order
 }
 
-set flops [lsort -integer -index 1 $flops]
-set total [llength $flops]
-set chain_lists {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set part [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    if {$chains == 1} {
-        set order {}
-        set clocks [lsort -unique [lmap entry $part {lindex $entry 3}]]
-        if {[info exists ::env(SCAN_CLOCK_ORDER)]} {
-            set ordered {}
-            foreach clock [concat $::env(SCAN_CLOCK_ORDER) $clocks] {
-                if {$clock in $clocks && $clock ni $ordered} { lappend ordered $clock }
-            }
-            set clocks $ordered
-        }
-        foreach clock $clocks {
-            set domain [lsearch -all -inline -exact -index 3 $part $clock]
-            lappend order {*}[serpentine $domain $columns_per_chain]
-        }
-    } else {
-        set order [serpentine $part $columns_per_chain]
+set chain_orders {}
+dict for {clock chains} $groups {
+    if {![dict exists $flops_by_clock $clock]} {
+        error "scan_stitch: no scan flops on '$clock' for chains $chains"
+    }
+    set flops [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
+    set total [llength $flops]
+    set count [llength $chains]
+    if {$total < 2 * $count} {
+        error "scan_stitch: only $total scan flops on '$clock' for $count chains"
     }
 
-    # Move a synchroniser first stage away from the chain end.
-    set end [expr {[llength $order] - 1}]
-    set swap $end
-    while {$swap >= 0 && [sync_first_stage [lindex $order $swap] $sync_paths]} {
-        incr swap -1
+    # Parts go west to east, so they follow the chain starts where those are known.
+    set starts {}
+    foreach chain $chains {
+        lappend starts [list $chain [lindex [chain_start $block $chain] 1]]
     }
-    if {$swap < 0} {
-        error "scan_stitch: chain $chain holds only synchroniser first stages"
+    if {[lsearch -exact -index 1 $starts ""] < 0} {
+        set chains [lmap entry [lsort -integer -index 1 $starts] {lindex $entry 0}]
     }
-    if {$swap != $end} {
-        set moved [lindex $order $end]
-        lset order $end [lindex $order $swap]
-        lset order $swap $moved
+
+    for {set index 0} {$index < $count} {incr index} {
+        set part [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+        set order [serpentine $part $columns_per_chain]
+        set chain [lindex $chains $index]
+
+        # Move a synchroniser first stage away from the chain end.
+        set end [expr {[llength $order] - 1}]
+        set swap $end
+        while {$swap >= 0 && [sync_first_stage [lindex $order $swap] $sync_paths]} {
+            incr swap -1
+        }
+        if {$swap < 0} {
+            error "scan_stitch: chain $chain holds only synchroniser first stages"
+        }
+        if {$swap != $end} {
+            set moved [lindex $order $end]
+            lset order $end [lindex $order $swap]
+            lset order $swap $moved
+        }
+        dict set chain_orders $chain [list $clock $order]
     }
-    lappend chain_lists $order
 }
 
 # CONNECT
@@ -154,14 +185,21 @@ proc output_net {block inst} {
     return $net
 }
 
-foreach chain $chain_ids order $chain_lists {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+foreach chain [lsort -integer [dict keys $chain_orders]] {
+    lassign [dict get $chain_orders $chain] clock order
+    lassign [chain_start $block $chain] previous x block_pin
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_out eq "NULL"} {
-        error "scan_stitch: scan_out\[$chain\] is missing"
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+
+    # The block's chain keeps its net, which loses the port's name so that the netlist does not
+    # declare the port twice.
+    if {$block_pin ne ""} {
+        set name [string map {[ _ ] ""} "[[$block_pin getInst] getName]_[[$block_pin getMTerm] getName]"]
+        $previous rename $name
+        set old_net "NULL"
     }
 
-    set previous [$scan_in getNet]
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         if {[$scan_input getNet] ne "NULL"} {
@@ -171,9 +209,7 @@ foreach chain $chain_ids order $chain_lists {
         set previous [output_net $block $inst]
     }
 
-    # The RTL ties scan_out low. Hang the port on the last flop and drop the tie if nothing else uses it.
-    set old_net [$scan_out getNet]
-    $scan_out disconnect
+    # The RTL ties scan_out low. Drop the tie if nothing else uses it.
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
         set iterms [$old_net getITerms]
         if {[llength $iterms] == 1} {
@@ -188,5 +224,6 @@ foreach chain $chain_ids order $chain_lists {
         }
     }
     $scan_out connect $previous
-    puts "scan_stitch: chain $chain has [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    set from [expr {$block_pin ne "" ? [[$block_pin getInst] getName] : "scan_in\[$chain\]"}]
+    puts "scan_stitch: chain $chain on $clock has [llength $order] flops from $from, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }

@@ -171,7 +171,7 @@ def is_repeater(inst):
 
 
 def next_in_chain(net, scan_out_name):
-    """Scan inputs and the scan output reached from a net through buffers and inverters."""
+    """Scan inputs, hardened blocks' scan_in pins and the scan output reached from a net through buffers."""
     found = []
     ends = False
     seen = set()
@@ -188,13 +188,78 @@ def next_in_chain(net, scan_out_name):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if is_scan_flop(inst) and iterm.getMTerm().getName() == "SI":
+            pin = iterm.getMTerm().getName()
+            if is_scan_flop(inst) and pin == "SI":
                 found.append(inst)
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
+                found.append((inst, pin[len("scan_in["):-1]))
             elif is_repeater(inst):
                 for output in inst.getITerms():
                     if output.isOutputSignal():
                         pending.append(output.getNet())
     return found, ends
+
+
+def walk_chain(block, chain, limit):
+    """The chain's flops and block chains in order, or the reason it is broken."""
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out_name = f"scan_out[{chain}]"
+    if scan_in is None or block.findBTerm(scan_out_name) is None:
+        return [], f"scan_in[{chain}] or {scan_out_name} missing"
+    order = []
+    seen = set()
+    net = scan_in.getNet()
+    while True:
+        found, ends = next_in_chain(net, scan_out_name)
+        if ends and not found:
+            return order, None
+        last = order[-1] if order else None
+        after = (element_name(last) if last is not None else f"scan_in[{chain}]")
+        if len(found) != 1 or ends:
+            return order, f"{len(found)} scan inputs{' and the port' if ends else ''} after {after}"
+        element = found[0]
+        name = element_name(element)
+        if name in seen or len(order) > limit:
+            return order, f"loop at {name}"
+        seen.add(name)
+        order.append(element)
+        if isinstance(element, tuple):
+            inst, index = element
+            output = inst.findITerm(f"scan_out[{index}]")
+            net = output.getNet() if output is not None else None
+        else:
+            net = element.findITerm("QN").getNet()
+
+
+def element_name(element):
+    if isinstance(element, tuple):
+        return f"{element[0].getName()} chain {element[1]}"
+    return element.getName()
+
+
+def clock_port(inst):
+    """The port that clocks a flop, found through buffers, inverters and clock gates."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return ""
+        bterms = list(net.getBTerms())
+        if bterms:
+            return bterms[0].getName()
+        following = None
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            driver = iterm.getInst()
+            master = driver.getMaster().getName()
+            if master.startswith("ICGx"):
+                following = driver.findITerm("CLK").getNet()
+            elif re.match(r"^(BUF|INV|CKINV|HB)", master):
+                for pin in driver.getITerms():
+                    if pin.isInputSignal():
+                        following = pin.getNet()
+        net = following
+    return ""
 
 
 def sync_first_stages(block, sync_file):
@@ -229,31 +294,12 @@ def check_scan(block, sync_file):
     lengths = []
     covered = set()
     for chain in range(CHAINS):
-        scan_in = block.findBTerm(f"scan_in[{chain}]")
-        scan_out_name = f"scan_out[{chain}]"
-        if not check(scan_in is not None and block.findBTerm(scan_out_name) is not None,
-                     f"chain {chain} has scan_in and scan_out ports"):
+        order, broken = walk_chain(block, chain, len(flops))
+        flops_only = all(not isinstance(element, tuple) for element in order)
+        if not check(broken is None and order and flops_only,
+                     f"chain {chain} runs from scan_in to scan_out ({broken or len(order)} flops)"):
             continue
-        order = []
-        net = scan_in.getNet()
-        broken = None
-        while True:
-            found, ends = next_in_chain(net, scan_out_name)
-            if ends and not found:
-                break
-            if len(found) != 1 or ends:
-                broken = f"{len(found)} scan inputs{' and the port' if ends else ''} after " + \
-                         (order[-1].getName() if order else f"scan_in[{chain}]")
-                break
-            inst = found[0]
-            if inst.getName() in covered or len(order) > len(flops):
-                broken = f"loop at {inst.getName()}"
-                break
-            covered.add(inst.getName())
-            order.append(inst)
-            net = inst.findITerm("QN").getNet()
-        if not check(broken is None and order, f"chain {chain} runs from scan_in to scan_out ({broken or len(order)} flops)"):
-            continue
+        covered.update(inst.getName() for inst in order)
         lengths.append(len(order))
         check(order[-1].getName() not in first_stages,
               f"chain {chain} ends on {order[-1].getName()}, not on a synchroniser first stage")
@@ -264,6 +310,57 @@ def check_scan(block, sync_file):
     check(len(flops) > 0 and not any(not is_scan_flop(inst) and inst.getMaster().getName().startswith("DFF")
                                      for inst in block.getInsts()),
           f"every flop is a scan flop ({len(flops)} scan flops)")
+
+
+# TOP SCAN CHAINS
+# Chains 0 to 7 run from scan_in[s] through slice s's chains 0 and 1 and a share of the top's clk_core
+# flops to scan_out[s]. Chain 8 holds the clk_cfg flops and nothing else.
+TOP_CORE_CHAINS = 8
+TOP_CFG_CHAIN = 8
+SLICE_CHAINS = 2
+
+
+def check_top_scan(block, sync_file):
+    if not check(os.path.exists(sync_file), f"synchroniser list {sync_file} exists"):
+        return
+    first_stages = sync_first_stages(block, sync_file)
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    clocks = {inst.getName(): clock_port(inst) for inst in flops}
+    unclocked = [name for name, clock in clocks.items() if clock not in ("clk_core", "clk_cfg")]
+    check(not unclocked, f"every top flop is on clk_core or clk_cfg ({len(unclocked)} not: {unclocked[:3]})")
+
+    covered = set()
+    shares = []
+    for chain in range(TOP_CORE_CHAINS + 1):
+        order, broken = walk_chain(block, chain, len(flops) + SLICE_CHAINS)
+        if not check(broken is None and order, f"chain {chain} runs from scan_in to scan_out ({broken or len(order)} elements)"):
+            continue
+        if chain == TOP_CFG_CHAIN:
+            expected_blocks = []
+            expected_clock = "clk_cfg"
+        else:
+            expected_blocks = [f"u_slice_{chain} chain {index}" for index in range(SLICE_CHAINS)]
+            expected_clock = "clk_core"
+        head = [element_name(element) for element in order[:len(expected_blocks)]]
+        check(head == expected_blocks,
+              f"chain {chain} starts with {expected_blocks or 'top flops'} (found {head or [element_name(order[0])]})")
+        own = order[len(expected_blocks):]
+        stray = [element_name(element) for element in own if isinstance(element, tuple)]
+        own = [element for element in own if not isinstance(element, tuple)]
+        check(not stray, f"chain {chain} passes no other slice chain ({stray[:2]})")
+        if not check(own, f"chain {chain} holds top flops"):
+            continue
+        mixed = sorted({clocks[inst.getName()] for inst in own} - {expected_clock})
+        check(not mixed, f"chain {chain} holds only {expected_clock} flops (also {mixed})")
+        check(own[-1].getName() not in first_stages,
+              f"chain {chain} ends on {own[-1].getName()}, not on a synchroniser first stage")
+        covered.update(inst.getName() for inst in own)
+        if chain != TOP_CFG_CHAIN:
+            shares.append(len(own))
+    check(covered == set(clocks), f"every top scan flop is on a chain ({len(set(clocks) - covered)} left out)")
+    if len(shares) == TOP_CORE_CHAINS:
+        check(max(shares) - min(shares) <= CHAIN_BALANCE,
+              f"clk_core chains' top shares are balanced within {CHAIN_BALANCE} flops ({shares})")
 
 
 def main():
@@ -282,11 +379,15 @@ def main():
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    check_settings(settings)
-    check_utilisation(block, dbu)
-    check_memories(block, dbu, settings)
-    check_ports(block, database.getTech())
-    check_scan(block, os.path.join(os.path.dirname(os.path.abspath(database_file)), "sync_instances.txt"))
+    sync_file = os.path.join(os.path.dirname(os.path.abspath(database_file)), "sync_instances.txt")
+    if block.getName() == "qsc_top":
+        check_top_scan(block, sync_file)
+    else:
+        check_settings(settings)
+        check_utilisation(block, dbu)
+        check_memories(block, dbu, settings)
+        check_ports(block, database.getTech())
+        check_scan(block, sync_file)
 
     print(f"{len(failures)} failed")
     sys.exit(1 if failures else 0)

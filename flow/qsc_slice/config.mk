@@ -49,6 +49,7 @@ export POST_RESIZE_TCL := $(POST_GLOBAL_PLACE_TCL)
 export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 
 # CLOCK TREE
+export PRE_CTS_TCL := $(call mirror,$(FLOW_DIR)/pre_cts.tcl,$(INPUTS_DIR)/pre_cts.tcl)
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
 
 $(eval $(stage_rules))

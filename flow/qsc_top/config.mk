@@ -48,19 +48,27 @@ export TAPCELL_TCL := $(call mirror,$(FLOW_DIR)/tapcell.tcl,$(INPUTS_DIR)/tapcel
 export PDN_TCL := $(call mirror,$(FLOW_DIR)/top_pdn.tcl,$(INPUTS_DIR)/top_pdn.tcl)
 
 # PLACEMENT
-# Chains 0 to 7 run through the slices in the RTL, and the flow stitches only chain 8 at the top. That
-# chain takes the clk_core flops first, so that it ends on clk_cfg like its ports.
-export SCAN_CHAINS = 8
-export SCAN_CLOCK_ORDER = clk_core clk_cfg
+# Chains 0 to 7 run through the slices in the RTL and go on through a share of the top's clk_core
+# flops each. Chain 8 takes the clk_cfg flops alone.
+export SCAN_CLOCK_CHAINS = clk_core:0,1,2,3,4,5,6,7 clk_cfg:8
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL := $(call mirror,$(FLOW_DIR)/scan_stitch.tcl,$(INPUTS_DIR)/scan_stitch.tcl)
+# Routability rounds are off at the top: ten of them took most of the 18 minutes of global placement
+# and moved the worst 0.5% of tiles only from 1.10 to 1.09 of capacity. Timing-driven placement is off
+# too: it starts by removing every buffer, the scan enable tree with them, and a dont-touch tree stops
+# its own buffering (RSZ-3006). Setup repair after placement (top_resize.tcl) takes its place.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+# scan_enable_tree.tcl stitches first, with scan_stitch.tcl from its own folder.
+SCAN_STITCH_TCL := $(call mirror,$(FLOW_DIR)/scan_stitch.tcl,$(INPUTS_DIR)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL := $(call mirror,$(FLOW_DIR)/scan_enable_tree.tcl,$(INPUTS_DIR)/scan_enable_tree.tcl)
 export POST_GLOBAL_PLACE_TCL := $(call mirror,$(FLOW_DIR)/connect_supply.tcl,$(INPUTS_DIR)/connect_supply.tcl)
-export POST_RESIZE_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_RESIZE_TCL := $(call mirror,$(FLOW_DIR)/top_resize.tcl,$(INPUTS_DIR)/top_resize.tcl)
 export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 
 # CLOCK TREE
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
-PLACE_STAGE_VARS += SCAN_CHAINS SCAN_CLOCK_ORDER
+PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
 $(eval $(stage_rules))
+$(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)

@@ -1,0 +1,33 @@
+# SLICE VIEWS
+# One corner a session: with several corners loaded, every view gets the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+}
+source $::env(SET_RC_TCL)
+
+# CONSTRAINTS
+# The view counts the clock port's driving cell into every arc, so the ports go without drivers here.
+set ::clock_tree_built 1
+set ::timing_view 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# write_timing_model includes the source latency in the model.
+set_clock_latency -source 0 [all_clocks]
+
+report_clock_latency
+report_clock_skew
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_wns
+report_tns
+
+write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}
