@@ -39,7 +39,7 @@ First review
      - serious
      - Two slices answer one port in one cycle, and W cannot stall.
      - A response queue per slice at the port end, filled against credits that the slice holds, with a round-robin 8:1 pick per port.
-     - bench ``test=credits``
+     - bench ``test=hits``
    * - DR-06
      - serious
      - Return slots sized to the hit round trip are held by misses, so the peak workload runs below four updates a cycle.
@@ -104,24 +104,24 @@ Second review
      - serious
      - Queues A (way 0) and B (way 1) share a clean set. A's enqueue is in W while B's update is in RC. A forward that also matches on way gives B nothing, B writes back its stale tag word and A's dirty bit is lost, so A is later evicted without a write-back.
      - The tag-word forward matches on bank and set and takes the whole word. The data forward keeps the way match.
-     - bench ``test=ordering``; pipeline model variant
+     - bench ``test=misses``; pipeline model variant
    * - DR-16
      - serious
      - An update parked on a full set has left RC, so a credit rule that counts only requests before RC lets a later request take the last miss entry, and the replay then finds none.
      - Every miss opens an entry, a set without a victim included (WAIT_WAY), so a parked update always holds its entry, and a WAIT_WAY owner holds a write-back slot.
-     - bench ``test=credits`` (the one-bank pipeline model cannot reach it)
+     - bench ``test=ordering`` (the one-bank pipeline model cannot reach it)
    * - DR-17
      - serious
      - Credits start at zero and are sent as pulses. If the two link ends leave reset in different cycles, the first pulses of one end reach the other while it is still in reset and are lost for good.
      - Each end sends its first credit no earlier than 16 cycles after its own release, and the release skew must stay below that (integration notes).
-     - bench ``test=resets``; link model
+     - bench ``test=credits``; link model variant
    * - DR-18
      - serious
      - A miss marks the victim way fill pending but leaves its valid bit and tag, so an enqueue to the evicted queue hits the old way before the new fill installs over it, and the acknowledged enqueue is lost.
      - The tag write that marks the way fill pending clears valid and dirty and sets the new tag. Only the install sets valid again.
-     - bench ``test=ordering``; pipeline model variant
+     - bench ``test=misses``; pipeline model variant
    * - DR-19
      - serious
      - Updates parked on a full set replay after an install. One that must park again goes behind a later update of its own queue, and the two are applied in reverse order.
      - Parked updates stay in acceptance order, the owner of a WAIT_WAY entry tries again in place, and later updates of its queue wait behind its entry.
-     - bench ``test=ordering``; pipeline model
+     - bench ``test=ordering``; pipeline model variant
