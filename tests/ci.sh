@@ -30,7 +30,10 @@ four_state_job=$!
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_place make slice-place
 step slice_checks make slice-checks
-step top_synth make top-synth
+
+# The top's synthesis reads the slice's abstract; CI takes it from the placed slice.
+step slice_views make slice-views SLICE_VIEW_SOURCE=3_place
+step top_synth make top-synth SLICE_VIEWS=$PWD/build/flow/qsc_slice/views_3_place
 step early make early SIGNOFF_CORES=6
 
 wait $function_job $four_state_job
