@@ -25,6 +25,38 @@ sdc = ["constraints/qsc_top.sdc"]
 name = "shift"
 sdc = ["constraints/qsc_top.sdc"]
 
+# Test ports, and every port in shift mode, keep the functional budgets of their interface
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "upd*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "mem_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
