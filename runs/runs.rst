@@ -51,8 +51,45 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 42,313
      - 4,953 cells, 203,493 core
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_.
+   * - 04 slice clock tree
+     - 2672482
+     - qsc_slice
+     - clock tree, hold repair
+     - -2.0 (propagated clocks)
+     - -2.5
+     - +2.2 (FF)
+     - not run
+     - not run
+     - 31,936
+     - 4,447 cells
+   * - 05 top placement on the slice views with their tree
+     - 2672482
+     - qsc_top
+     - detailed placement
+     - -23.2 (func)
+     - -23.2
+     - +39.5 (FF)
+     - not run
+     - not run
+     - 26,719
+     - 4,487 cells, 203,493 core
+   * - 06 slice placement at density 0.40 (not adopted)
+     - 1593056
+     - qsc_slice
+     - detailed placement
+     - -47.6
+     - -2,188
+     - not run
+     - not run
+     - not run
+     - 24,557
+     - 19,502 core
+
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
 .. _03_top_placement_trial.rst: 03_top_placement_trial.rst
+.. _04_slice_clock_tree.rst: 04_slice_clock_tree.rst
+.. _05_top_placement.rst: 05_top_placement.rst
+.. _06_slice_density_040.rst: 06_slice_density_040.rst
