@@ -39,7 +39,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, and `signoff run --early` on both levels.
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. From a clean clone it took 27 minutes on 15 cores (commit 9c4ada7, 7 passed, 0 failed; the top's mutants stand open as listed).
 
 Other targets: `make slice-place`, `make top-place`, `make four-state`, `make model` (protocol models, outside CI) and `make signoff`.
 
