@@ -20,7 +20,6 @@ module qsc_mem_ctrl (
   } answer_t;
 
   answer_t         answers [$];
-  bit              fill_waiting [bit [16:0]];  // fill requested and not yet answered
   longint unsigned last_due        = 0;
   int              since_release   = 0;
   int              block_since     = 0;
@@ -79,7 +78,7 @@ module qsc_mem_ctrl (
         fail($sformatf("link: fill request for queue %05h carries a nonzero word %016h", m.qid, m.word));
       if (fill_waiting.exists(m.qid))
         fail($sformatf("link: second fill request for queue %05h before its fill", m.qid));
-      fill_waiting[m.qid] = 1'b1;
+      fill_waiting[m.qid] = cycle;
       sb.fill_request(m.qid);
       a.msg.kind  = MSG_FILL;
       a.msg.spare = '0;

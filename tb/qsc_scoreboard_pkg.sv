@@ -37,6 +37,7 @@ package qsc_scoreboard_pkg;
   endclass
 
   typedef struct {
+    int              port;
     longint unsigned accepted;
     longint unsigned answered;
     rsp_t            rsp;
@@ -207,13 +208,18 @@ package qsc_scoreboard_pkg;
       op.answered_at = at;
       op.valid_at    = valid_at;
 
-      answer_log.push_back('{op.accepted, at, rsp});
+      answer_log.push_back('{port, op.accepted, at, rsp});
       if (rsp.miss) misses++; else hits++;
       if (rsp.parity_error) parity_errors++;
       if (rsp.count_error) count_errors++;
       if (rsp.opcode_error) opcode_errors++;
       if (op.req.op != OP_RESERVED)
         q.warm = 1'b1;
+
+      // a request taken after its queue's fill request must wait for the fill
+      if (fill_waiting.exists(rsp.qid) && op.accepted > fill_waiting[rsp.qid])
+        fail($sformatf("port %0d: %s of queue %05h answered before the fill requested at %0d arrived",
+                       port, op_name(op.req.op), rsp.qid, fill_waiting[rsp.qid]));
 
       if (op.timed) begin
         latency_samples++;
@@ -246,11 +252,10 @@ package qsc_scoreboard_pkg;
       if (op.miss_known)
         miss_checked++;
       if (!same_rsp(op.expected, op.rsp, op.miss_known))
-        fail($sformatf({"port %0d: %s qid=%05h len=%0d ptr=%04h accepted at %0d, word ahead %s\n",
-                        "  expected %s%s\n  got      %s"},
-                       op.port, op_name(op.req.op), op.req.qid, op.req.len, op.req.ptr, op.accepted,
-                       word_text(op.word_ahead), rsp_text(op.expected), op.miss_known ? "" : " (miss free)",
-                       rsp_text(op.rsp)));
+        fail({$sformatf("port %0d: %s qid=%05h len=%0d ptr=%04h accepted at %0d, word ahead %s\n", op.port,
+                        op_name(op.req.op), op.req.qid, op.req.len, op.req.ptr, op.accepted, word_text(op.word_ahead)),
+              $sformatf("  expected %s%s\n  got      %s", rsp_text(op.expected), op.miss_known ? "" : " (miss free)",
+                        rsp_text(op.rsp))});
     endfunction
 
     // ORDER ACROSS PORTS

@@ -312,6 +312,13 @@ module qsc_tb;
     return n;
   endfunction
 
+  function automatic int message_index(bit [1:0] kind, bit [16:0] qid, int from);
+    for (int i = from; i < link_log.size(); i++)
+      if (link_log[i].kind == kind && link_log[i].qid == qid)
+        return i;
+    return -1;
+  endfunction
+
   task automatic expect_writeback(bit [16:0] qid, int from, string what);
     bit [63:0] w = sb.word_of(qid);
     if (writeback_count(qid, from) != 1)
@@ -516,9 +523,10 @@ module qsc_tb;
     drain();
     if (fill_credits != 8)
       fail($sformatf("controller holds %0d fill credits at rest, expected 8", fill_credits));
-    note($sformatf({"%0d requests, %0d responses (%0d with the miss bit judged), %0d link messages, ",
-                    "%0d write-back words matched, %0d orders across ports settled"},
-                   sb.accepts, sb.responses, sb.miss_checked, msg_count, sb.words_checked, sb.mixed_groups));
+    note({$sformatf("%0d requests, %0d responses (%0d with the miss bit judged), %0d link messages, ",
+                    sb.accepts, sb.responses, sb.miss_checked, msg_count),
+          $sformatf("%0d write-back words matched, %0d orders across ports settled", sb.words_checked,
+                    sb.mixed_groups)});
     if (fail_count == 0)
       $display("BENCH PASS");
     else begin
@@ -580,6 +588,22 @@ module qsc_tb;
       fail($sformatf("uncontended hit latency %0d cycles, above 12", sb.latency_max));
 
     // DR-05 EIGHT SLICES ANSWERING ONE PORT
+    // Port 0 takes the heads of the eight response queues in turn, so the
+    // first responses after its release come from every slice.
+    rsp_hold[0] = 1'b1;
+    for (int j = 0; j < 24; j++)
+      send(0, spread_qid(0, j, 2, 2, 0), mixed_op(), 1 + pick(64));
+    wait_cycles(60);
+    begin
+      int first = sb.answer_log.size();
+      bit [7:0] slices = '0;
+      rsp_hold[0] = 1'b0;
+      drain();
+      for (int i = first; i < first + 10 && i < sb.answer_log.size(); i++)
+        slices[qid_slice(sb.answer_log[i].rsp.qid)] = 1'b1;
+      if (slices != 8'hFF)
+        fail($sformatf("DR-05: the first ten responses after release came from slices %b only", slices));
+    end
     rsp_hold[0] = 1'b1;
     for (int j = 0; j < 24; j++)
       send(0, spread_qid(0, j, 2, 2, 0), mixed_op(), 1 + pick(64));
@@ -599,6 +623,34 @@ module qsc_tb;
       drain();
     end
     foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+
+    // FOUR PORTS ON ONE SLICE
+    // Every port's head waits for the same slice, so its round-robin arbiter
+    // must share the grants evenly.
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++)
+        send(p, qid_make(5, k % 2, 24 + k / 2, p), OP_ENQUEUE, 1 + pick(64));
+    drain();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 300; i++)
+        send(p, qid_make(5, i % 2, 24 + (i / 2) % 2, p), mixed_op(), 1 + pick(64));
+    wait_cycles(50);
+    begin
+      longint unsigned share [4];
+      longint unsigned total = 0;
+      foreach (share[p]) share[p] = accepted_total[p];
+      wait_cycles(300);
+      foreach (share[p]) begin
+        share[p] = accepted_total[p] - share[p];
+        total += share[p];
+      end
+      note($sformatf("four ports on one slice: %0d %0d %0d %0d requests taken", share[0], share[1], share[2],
+                     share[3]));
+      foreach (share[p])
+        if (5 * share[p] < total || 10 * share[p] > 3 * total)
+          fail($sformatf("four ports on one slice: port %0d took %0d of %0d requests", p, share[p], total));
+    end
+    drain();
 
     // ONE BANK FROM ALL PORTS WITH RESPONSES HELD
     // With every response held, acceptance must stop once the slice's
@@ -850,6 +902,9 @@ module qsc_tb;
     credit_withhold = 1'b0;
     drain();
     expect_writeback(x, mark, "coalescing");
+    if (message_index(MSG_WRITEBACK, x, mark) < message_index(MSG_FILL_REQUEST, y, mark) ||
+        message_index(MSG_WRITEBACK, x, mark) < message_index(MSG_FILL_REQUEST, w, mark))
+      fail("coalescing: the write-back left ahead of fill requests that waited with it");
     if (fill_request_count(x, mark) != 0)
       fail("coalescing: queue X was fetched from the controller instead of the write-back buffer");
     reg_read(REG_LOCAL_FILLS, local_after);
@@ -970,6 +1025,19 @@ module qsc_tb;
     reg_write(REG_CLEAR, 32'h1);
     sb.clear_tallies();
     check_counters("after clearing counters");
+
+    // a core reset clears the sticky flag and the counters
+    o = qid_make(7, 1, 106, 0);
+    send(2, o, OP_ENQUEUE);
+    send(2, o, OP_RESERVED);
+    drain();
+    inject(2'd0, 13'd0, fresh_qid(0), 64'd0);
+    wait_cycles(40);
+    reg_expect(REG_STATUS, 32'h7, "STATUS after one more link error");
+    core_reset(16, 0);
+    wait_init_done();
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a core reset");
+    check_counters("after a core reset");
   endtask
 
   // ORDERING
@@ -1099,6 +1167,9 @@ module qsc_tb;
   endtask
 
   task automatic test_credits();
+    int released;
+    int per_slice [8];
+
     wait_init_done();
     credit_audit("controller released 4 cycles before the block");
 
@@ -1112,10 +1183,24 @@ module qsc_tb;
       credit_withhold = 1'b1;
       wait_cycles(150 + pick(200));
       link_run_max = 0;
+      released = link_log.size();
       credit_withhold = 1'b0;
       wait_cycles(80);
       if (link_run_max < 16)
         fail($sformatf("DR-04: at most %0d messages back to back after credits returned", link_run_max));
+
+      // every slice has messages waiting, so the link unit's round robin
+      // serves each of them within the first 32 messages
+      foreach (per_slice[k]) per_slice[k] = 0;
+      for (int i = released; i < released + 32 && i < link_log.size(); i++)
+        per_slice[qid_slice(link_log[i].qid)]++;
+      note($sformatf("DR-04: first 32 messages after release by slice: %0d %0d %0d %0d %0d %0d %0d %0d",
+                     per_slice[0], per_slice[1], per_slice[2], per_slice[3], per_slice[4], per_slice[5],
+                     per_slice[6], per_slice[7]));
+      foreach (per_slice[k])
+        if (per_slice[k] < 3)
+          fail($sformatf("DR-04: slice %0d sent %0d of the first 32 messages after credits returned", k,
+                         per_slice[k]));
       drain();
     end
 
@@ -1224,11 +1309,22 @@ module qsc_tb;
     // DR-08: INJECTED FAULT, STUCK AT 0 ON A BIT THAT MARCH C- WRITES TO 1
     core_reset(16, 0);
     wait_init_done();
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
     qsc_fault_pkg::stuck_addr   = 8'h5A;
     qsc_fault_pkg::stuck_bit    = 6'd37;
     qsc_fault_pkg::stuck_value  = 1'b0;
     qsc_fault_pkg::stuck_enable = 1'b1;
     run_bist(1'b1, 32'h0000_FF0E, "BIST with a stuck-at-0 fault");
+    qsc_fault_pkg::stuck_enable = 1'b0;
+
+    // STUCK AT 1 ON THE LAST WORD, A BIT THAT MARCH C- WRITES TO 0
+    core_reset(16, 0);
+    wait_init_done();
+    qsc_fault_pkg::stuck_addr   = 8'hFF;
+    qsc_fault_pkg::stuck_bit    = 6'd0;
+    qsc_fault_pkg::stuck_value  = 1'b1;
+    qsc_fault_pkg::stuck_enable = 1'b1;
+    run_bist(1'b0, 32'h0000_FF06, "BIST with a stuck-at-1 fault");
     qsc_fault_pkg::stuck_enable = 1'b0;
 
     // traffic after the failed run, on clean macros again

@@ -68,6 +68,8 @@ package qsc_tb_pkg;
 
   link_event_t link_log [$];       // every message the block sent since the last clear
 
+  longint unsigned fill_waiting [bit [16:0]];  // cycle of each fill request not yet answered
+
   typedef struct {
     bit [95:0] data;
   } inject_t;
@@ -78,7 +80,7 @@ package qsc_tb_pkg;
     return memory.exists(qid) ? memory[qid] : 64'd0;
   endfunction
 
-  // RANDOM HELPERS
+  // RANDOM CHOICES
   function automatic int unsigned pick(int unsigned n);
     return (n == 0) ? 0 : ($urandom % n);
   endfunction

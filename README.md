@@ -27,7 +27,7 @@ Both levels are synthesized and placed, and the slice has its clock tree. The de
 
 Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the full RTL of both levels; the self-checking bench (twelve runs, all passing on the RTL); the four-state run; the slice's floorplan, grid, scan, placement and clock tree; the top's floorplan, scan chains per clock and placement within 50 ps; the CI flow through slice placement.
 
-Open: see `signoff/pending`. In short: mutants at the top at 25 of 30 (26 needed), the slice's logic packed toward the spine edge (which makes the northern macros' clocks late and costs about 7,300 hold buffers), the scan_en budget between the levels, the top's clock tree, and everything from routing on.
+Open: see `signoff/pending`. In short: the slice's logic packed toward the spine edge (which makes the northern macros' clocks late and costs about 7,300 hold buffers), the scan_en budget between the levels, the top's clock tree, and everything from routing on.
 
 ## Tools
 
@@ -39,7 +39,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. From a clean clone it took 27 minutes on 15 cores (commit 9c4ada7, 7 passed, 0 failed; the top's mutants stand open as listed).
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. From a clean clone it took 27 minutes on 15 cores (commit 9c4ada7, 7 passed, 0 failed). With the bench's round-robin fairness and counter checks added afterwards, the top's mutants pass: 26 of 30 over all modules and 15 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, both levels PASS or PARTIAL with nothing open).
 
 Other targets: `make slice-place`, `make top-place`, `make four-state`, `make model` (protocol models, outside CI) and `make signoff`.
 
