@@ -40,6 +40,11 @@ if {!$free_test_pins} {
     set test_value [dict get {func 0 shift 1} $mode]
     set_case_analysis $test_value [get_ports test_mode]
     set_case_analysis $test_value [get_ports scan_en]
+} else {
+    # Flow only: no sign-off mode lets scan_en or test_mode switch, so their setup paths are left out
+    # of repair. Timed, the scan_en tree to the far slices (about 600 ps) sent every repair after the
+    # scan_en pins of 7,000 flops.
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # PORT DRIVERS AND LOADS

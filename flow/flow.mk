@@ -28,8 +28,9 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
-.PHONY: slice-timing slice-cts-image
+.PHONY: slice-timing slice-cts-image slice-route slice-final
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
+.PHONY: top-cts top-route top-final top-bumps
 
 # SLICE
 slice-synth:
@@ -54,11 +55,19 @@ slice-place: slice-floorplan
 slice-cts: slice-place
 	$(SLICE_ORFS) cts
 
-# The views come from the tree-built slice, each corner in a session of its own.
-SLICE_VIEW_SOURCE = 4_cts
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+# 6_final.odb, the final report, 6_final.v and the GDS.
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+
+# The views come from the routed slice (or the stage that SLICE_VIEW_SOURCE names), each corner in a
+# session of its own, with the final layout's extracted parasitics where the stage has them.
+SLICE_VIEW_SOURCE = 6_final
 SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)
 slice-views:
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) \
 	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_views.tcl RUN_LOG_NAME_STEM=4_views_$$corner run || exit 1; \
 	done
@@ -110,6 +119,20 @@ top-floorplan: top-synth $(TOP_OUTLINE)
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# The bump source points of the top's sign-off configuration, from the M9 straps of the final layout.
+top-bumps: top-final
+	BUMP_ODB=$(TOP_RESULTS)/6_final.odb BUMP_OUT=$(FLOW_REPO)/signoff/qsc_top_bumps.toml \
+	    openroad -exit -no_init -no_splash $(FLOW_REPO)/scripts/bump_sources.tcl
 
 # Only the scan chain rules apply to the top so far.
 top-checks:

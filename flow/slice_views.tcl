@@ -9,13 +9,18 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
 }
 source $::env(SET_RC_TCL)
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 
 # CONSTRAINTS
 # The view counts the clock port's driving cell into every arc, so the ports go without drivers here.
 set ::clock_tree_built 1
 set ::timing_view 1
 source $::env(FLOW_SDC)
-estimate_parasitics -placement
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 # write_timing_model includes the source latency in the model.
 set_clock_latency -source 0 [all_clocks]

@@ -6,16 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The spine cells get the slice grid (rails on M1 and M2, straps on M5 and M6). M7 to M9 cover the
-# whole chip, M8 and M9 carry power only. The M9 straps stand 50 um apart and alternate VDD and VSS,
-# one under each column of bumps.
+# whole chip, M8 and M9 carry power only. The bumps stand on a 50 um pitch, VDD and VSS alternating in
+# both directions, so M8 and M9 repeat each net every 12.5 um: every 20 um bump footprint then covers
+# at least one strap of its own net in both directions, wherever the bump grid falls.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 24.2
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

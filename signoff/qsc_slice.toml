@@ -36,3 +36,10 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no test-mode logic: resets are synchronous and no clock is muxed"
+
+# Peak workload: all four ports updating every cycle, with misses keeping fills and write-backs at full
+# credit. The bench prints the window's bounds.
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

@@ -1,4 +1,4 @@
-include = "signoff/qsc_top.limits.toml"
+include = ["signoff/qsc_top.limits.toml", "signoff/qsc_top_bumps.toml"]
 design = "designs/qsc_top.json"
 related_clocks = [["clk_core", "clk_cfg"]]
 
@@ -13,9 +13,9 @@ model = ["model/fakeram_256x64.sv"]
 
 [[macro]]
 name = "qsc_slice"
-lef = "build/flow/qsc_slice/results/asap7/qsc_slice/base/qsc_slice.lef"
+lef = "build/flow/qsc_slice/views_6_final/qsc_slice.lef"
 gds = "build/flow/qsc_slice/results/asap7/qsc_slice/base/6_final.gds"
-lib = { slow = "build/views/qsc_slice_slow.lib", fast = "build/views/qsc_slice_fast.lib", typical = "build/views/qsc_slice_typical.lib" }
+lib = { slow = "build/flow/qsc_slice/views_6_final/qsc_slice_slow.lib", fast = "build/flow/qsc_slice/views_6_final/qsc_slice_fast.lib", typical = "build/flow/qsc_slice/views_6_final/qsc_slice_typical.lib" }
 
 [[mode]]
 name = "func"
@@ -83,3 +83,10 @@ reason = "spare bits of the response and link formats are zero, and every AXI4-L
 patch = "tests/faults/four_state_unreset_valid.patch"
 command = "tests/four_state/run.sh build/four_state_fault"
 says = "FOUR-STATE FAIL"
+
+# Peak workload: all four ports updating every cycle, with misses keeping fills and write-backs at full
+# credit. The bench prints the window's bounds.
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"

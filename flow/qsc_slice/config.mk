@@ -19,6 +19,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 export SLICE_AREA_ALLOWANCE = 1.20
@@ -51,5 +52,9 @@ export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 # CLOCK TREE
 export PRE_CTS_TCL := $(call mirror,$(FLOW_DIR)/pre_cts.tcl,$(INPUTS_DIR)/pre_cts.tcl)
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
+
+# ROUTING
+# The stock global-route adjustment (0.25 on M2 to M6), clock wires from M4, and the stock repair after
+# global routing with both corners and the hold margin above.
 
 $(eval $(stage_rules))

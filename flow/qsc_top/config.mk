@@ -19,12 +19,13 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # The slices are one hardened block. Its abstract and per-corner views come from the slice run, and
 # the Liberty view also makes synthesis treat qsc_slice as a black box.
 SLICE_VARIANT ?= base
-SLICE_VIEWS ?= $(REPO_DIR)/build/flow/qsc_slice/results/asap7/qsc_slice/$(SLICE_VARIANT)
+SLICE_VIEWS ?= $(REPO_DIR)/build/flow/qsc_slice/views_6_final
 MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/qsc_slice.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_fast.lib
+export ADDITIONAL_GDS = $(REPO_DIR)/build/flow/qsc_slice/results/asap7/qsc_slice/$(SLICE_VARIANT)/6_final.gds
 
 # FLOORPLAN
 export TOP_CHANNEL = 8.64
@@ -67,6 +68,10 @@ export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 
 # CLOCK TREE
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
+
+# ROUTING
+# Signals and clocks stay on M2 to M7 (MAX_ROUTING_LAYER above), under the M8 and M9 grid.
+export PRE_FINAL_REPORT_TCL := $(call mirror,$(FLOW_DIR)/top_final_rc.tcl,$(INPUTS_DIR)/top_final_rc.tcl)
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
 PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
