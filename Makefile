@@ -24,7 +24,23 @@ model:
 	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	$(MAKE) -C model/murphi BUILD=$(CURDIR)/build/model
 
+# HAND-OFF VIEWS (outside CI)
+# GDS, abstract, Liberty at three corners, netlist, SPEF and one SDC a mode, for each level.
+HANDOFF = build/handoff
+views: slice-final top-final
+	$(MAKE) slice-views slice-sdc top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/qsc_slice $(HANDOFF)/qsc_top
+	for ext in gds v spef; do \
+	    cp $(SLICE_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_slice/qsc_slice.$$ext && \
+	    cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_top/qsc_top.$$ext || exit 1; \
+	done
+	cp $(SLICE_VIEW_DIR)/qsc_slice.lef $(SLICE_VIEW_DIR)/qsc_slice_*.lib $(SLICE_VIEW_DIR)/qsc_slice_*.sdc $(HANDOFF)/qsc_slice/
+	cp $(TOP_VIEW_DIR)/qsc_top.lef $(TOP_VIEW_DIR)/qsc_top_*.lib $(TOP_VIEW_DIR)/qsc_top_*.sdc $(HANDOFF)/qsc_top/
+	ls -l $(HANDOFF)/*
+
 # SIGN-OFF (outside CI)
-signoff: four-state
-	signoff run signoff/qsc_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/qsc_top.toml -j $(SIGNOFF_CORES)
+# Every level to GDS, the sign-off command at each level, then the project's own checks. A failing step
+# does not stop the rest; tests/signoff.sh lists every result and fails if any step failed.
+signoff: views
+	tests/signoff.sh

@@ -30,7 +30,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
 .PHONY: slice-timing slice-cts-image slice-route slice-final
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
-.PHONY: top-cts top-route top-final top-bumps
+.PHONY: top-cts top-route top-final top-bumps top-views slice-sdc
 
 # SLICE
 slice-synth:
@@ -69,7 +69,13 @@ SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)
 slice-views:
 	for corner in slow fast typical; do \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) \
-	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_views.tcl RUN_LOG_NAME_STEM=4_views_$$corner run || exit 1; \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+
+slice-sdc:
+	for mode in func shift; do \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) \
+	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
 	done
 
 slice-checks: slice-place
@@ -128,6 +134,17 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) finish
+
+TOP_VIEW_DIR = $(TOP_WORK)/views_6_final
+top-views: top-final
+	for corner in slow fast typical; do \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
+	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	done
+	for mode in func shift; do \
+	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
+	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+	done
 
 # The bump source points of the top's sign-off configuration, from the M9 straps of the final layout.
 top-bumps: top-final

@@ -10,6 +10,8 @@ set plain {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[regexp {^(SDFH|ICG)x} $name] || [[$inst getMaster] isBlock]} continue
+    # The chain heads at the top are pipeline stages in front of the slices and stay plain.
+    if {[regexp {(^|\.)scan_head_q} [$inst getName]]} continue
     if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(R|L|SL)$} $name]} {
         lappend plain $inst
     } elseif {[regexp {^(DFF|DH|DL|SDF)} $name]} {

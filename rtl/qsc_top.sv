@@ -183,13 +183,23 @@ module qsc_top (
     .slice_port(slice_req_port)
   );
 
+  // SCAN CHAIN HEADS
+  // Chains 0 to 7 enter their slice through a plain register here, since a scan_in port wired straight
+  // to a far slice cannot meet both port budgets in one cycle. The flow leaves these registers out of
+  // the scan swap, so each chain is one stage longer in every mode.
+  logic [7:0] scan_head_q;
+
+  always_ff @(posedge clk_core) begin
+    scan_head_q <= scan_in[7:0];
+  end
+
   // SLICES
   qsc_slice u_slice_0 (
     .clk_core(clk_core),
     .rst_core_n(slice_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[0][0], scan_in[0]}),
+    .scan_in({slice_scan_out[0][0], scan_head_q[0]}),
     .scan_out(slice_scan_out[0]),
     .req_valid(slice_req_valid[0]),
     .req_data(slice_req_data[0]),
@@ -231,7 +241,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[1][0], scan_in[1]}),
+    .scan_in({slice_scan_out[1][0], scan_head_q[1]}),
     .scan_out(slice_scan_out[1]),
     .req_valid(slice_req_valid[1]),
     .req_data(slice_req_data[1]),
@@ -273,7 +283,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[2][0], scan_in[2]}),
+    .scan_in({slice_scan_out[2][0], scan_head_q[2]}),
     .scan_out(slice_scan_out[2]),
     .req_valid(slice_req_valid[2]),
     .req_data(slice_req_data[2]),
@@ -315,7 +325,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[3][0], scan_in[3]}),
+    .scan_in({slice_scan_out[3][0], scan_head_q[3]}),
     .scan_out(slice_scan_out[3]),
     .req_valid(slice_req_valid[3]),
     .req_data(slice_req_data[3]),
@@ -357,7 +367,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[4][0], scan_in[4]}),
+    .scan_in({slice_scan_out[4][0], scan_head_q[4]}),
     .scan_out(slice_scan_out[4]),
     .req_valid(slice_req_valid[4]),
     .req_data(slice_req_data[4]),
@@ -399,7 +409,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[5]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[5][0], scan_in[5]}),
+    .scan_in({slice_scan_out[5][0], scan_head_q[5]}),
     .scan_out(slice_scan_out[5]),
     .req_valid(slice_req_valid[5]),
     .req_data(slice_req_data[5]),
@@ -441,7 +451,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[6]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[6][0], scan_in[6]}),
+    .scan_in({slice_scan_out[6][0], scan_head_q[6]}),
     .scan_out(slice_scan_out[6]),
     .req_valid(slice_req_valid[6]),
     .req_data(slice_req_data[6]),
@@ -483,7 +493,7 @@ module qsc_top (
     .rst_core_n(slice_rst_n[7]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({slice_scan_out[7][0], scan_in[7]}),
+    .scan_in({slice_scan_out[7][0], scan_head_q[7]}),
     .scan_out(slice_scan_out[7]),
     .req_valid(slice_req_valid[7]),
     .req_data(slice_req_data[7]),

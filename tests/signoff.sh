@@ -1,0 +1,56 @@
+#!/bin/bash
+# Sign-off of both levels from their final layouts, then the project's own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:?FLOW_HOME must point at the OpenROAD-flow-scripts flow folder}
+cores=${SIGNOFF_CORES:-8}
+logs=build/signoff_steps
+mkdir -p $logs
+passed=0
+failed=0
+slice=build/flow/qsc_slice/results/asap7/qsc_slice/base
+top=build/flow/qsc_top/results/asap7/qsc_top/base
+
+step() {
+    local name=$1
+    shift
+    if "$@" > $logs/$name.log 2>&1; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (tail of $logs/$name.log follows)"
+        tail -n 15 $logs/$name.log
+        failed=$((failed + 1))
+    fi
+}
+
+# Only SIGNOFF PASS counts: an open item fails the step here, and the pending list says why.
+signoff_level() {
+    signoff run signoff/$1.toml -j $cores
+    tail -n 1 build/signoff/$1/report.txt 2>/dev/null
+    grep -q '"verdict": "pass"' build/signoff/$1/report.json
+}
+
+# SIGN-OFF COMMAND
+step signoff_slice signoff_level qsc_slice
+step top_bumps make top-bumps
+step signoff_top signoff_level qsc_top
+
+# OWN CHECKS
+step four_state tests/four_state/run.sh build/four_state
+step scan_shift_slice tests/scan_shift/run.sh slice $slice/6_final.v
+step scan_shift_top tests/scan_shift/run.sh top $top/6_final.v $slice/6_final.v
+for mode in func shift; do
+    for corner in slow fast; do
+        step flat_timing_${mode}_$corner make flat-timing FLAT_MODE=$mode FLAT_CORNER=$corner
+    done
+done
+step floorplan_slice openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
+    $slice/6_final.odb flow/qsc_slice/config.mk
+step floorplan_top openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
+    $top/6_final.odb flow/qsc_top/config.mk
+step vt_share_slice python3 scripts/vt_share.py --max 25 $slice/6_final.def
+step vt_share_top python3 scripts/vt_share.py --max 25 $top/6_final.def
+
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
