@@ -166,6 +166,11 @@ def is_scan_flop(inst):
     return inst.getMaster().getName().startswith("SDFH")
 
 
+def is_head_register(inst):
+    """A plain register at the top that starts a chain ahead of its slice."""
+    return "scan_head_q" in inst.getName() and inst.getMaster().getName().startswith("DFFHQN")
+
+
 def is_repeater(inst):
     return re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()) is not None
 
@@ -190,6 +195,8 @@ def next_in_chain(net, scan_out_name):
             inst = iterm.getInst()
             pin = iterm.getMTerm().getName()
             if is_scan_flop(inst) and pin == "SI":
+                found.append(inst)
+            elif is_head_register(inst) and pin == "D":
                 found.append(inst)
             elif inst.getMaster().isBlock() and pin.startswith("scan_in["):
                 found.append((inst, pin[len("scan_in["):-1]))
@@ -312,6 +319,38 @@ def check_scan(block, sync_file):
           f"every flop is a scan flop ({len(flops)} scan flops)")
 
 
+# TOP FLOORPLAN
+# Eight slices in two rows of four around the spine, the south row mirrored, channels of 10 um at most.
+TOP_CHANNEL_MAX = 10.0  # um
+
+
+def check_top_floorplan(block, dbu):
+    slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "qsc_slice"),
+                    key=lambda inst: inst.getName())
+    if not check(len(slices) == 8, f"the top holds 8 slices ({len(slices)})"):
+        return
+    boxes = {inst.getName(): box(inst.getBBox()) for inst in slices}
+    north = [inst for inst in slices if inst.getName() in {f"u_slice_{index}" for index in range(4)}]
+    south = [inst for inst in slices if inst not in north]
+    check(all(inst.getOrient() == "R0" for inst in north) and all(inst.getOrient() == "MX" for inst in south),
+          f"north row in R0, south row mirrored ({[inst.getOrient() for inst in slices]})")
+    for row_name, row in (("north", north), ("south", south)):
+        row = sorted(row, key=lambda inst: boxes[inst.getName()][0])
+        bottoms = {boxes[inst.getName()][1] for inst in row}
+        check(len(bottoms) == 1, f"{row_name} row slices share one row")
+        channels = [(boxes[b.getName()][0] - boxes[a.getName()][2]) / dbu for a, b in zip(row, row[1:])]
+        check(all(0 <= channel <= TOP_CHANNEL_MAX for channel in channels),
+              f"{row_name} row channels {['%.2f' % channel for channel in channels]} um, at most {TOP_CHANNEL_MAX}")
+    spine = (min(boxes[inst.getName()][1] for inst in north) - max(boxes[inst.getName()][3] for inst in south)) / dbu
+    check(spine > 0, f"the spine between the rows is {spine:.2f} um high")
+    core = box(block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
+    print(f"INFO top core {(core[2] - core[0]) / dbu:.2f} x {(core[3] - core[1]) / dbu:.2f} um, "
+          f"utilisation with the slices {100 * used / core_area:.1f}%")
+
+
 # TOP SCAN CHAINS
 # Chains 0 to 7 run from scan_in[s] through slice s's chains 0 and 1 and a share of the top's clk_core
 # flops to scan_out[s]. Chain 8 holds the clk_cfg flops and nothing else.
@@ -339,6 +378,9 @@ def check_top_scan(block, sync_file):
             expected_blocks = []
             expected_clock = "clk_cfg"
         else:
+            check(not isinstance(order[0], tuple) and is_head_register(order[0]),
+                  f"chain {chain} starts with its head register (found {element_name(order[0])})")
+            order = order[1:] if not isinstance(order[0], tuple) and is_head_register(order[0]) else order
             expected_blocks = [f"u_slice_{chain} chain {index}" for index in range(SLICE_CHAINS)]
             expected_clock = "clk_core"
         head = [element_name(element) for element in order[:len(expected_blocks)]]
@@ -381,6 +423,7 @@ def main():
 
     sync_file = os.path.join(os.path.dirname(os.path.abspath(database_file)), "sync_instances.txt")
     if block.getName() == "qsc_top":
+        check_top_floorplan(block, dbu)
         check_top_scan(block, sync_file)
     else:
         check_settings(settings)
