@@ -209,19 +209,26 @@ foreach chain [lsort -integer [dict keys $chain_orders]] {
         set previous [output_net $block $inst]
     }
 
-    # The RTL ties scan_out low. Drop the tie if nothing else uses it.
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    # The RTL ties scan_out low, sometimes through buffers. Drop the tie and its buffers if nothing else
+    # uses them: a net left behind keeps the port's name and would drive the port a second time in the
+    # written netlist.
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
         set iterms [$old_net getITerms]
-        if {[llength $iterms] == 1} {
+        set next "NULL"
+        if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
             set driver [[lindex $iterms 0] getInst]
-            if {[regexp {^TIE(HI|LO)x} [[$driver getMaster] getName]]} {
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(TIE(HI|LO)|BUF|INV)x} $master]} {
+                foreach pin [$driver getITerms] {
+                    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set next [$pin getNet] }
+                }
                 odb::dbInst_destroy $driver
                 set iterms {}
             }
         }
-        if {[llength $iterms] == 0} {
-            odb::dbNet_destroy $old_net
-        }
+        if {[llength $iterms] > 0} break
+        odb::dbNet_destroy $old_net
+        set old_net $next
     }
     $scan_out connect $previous
     set from [expr {$block_pin ne "" ? [[$block_pin getInst] getName] : "scan_in\[$chain\]"}]
