@@ -1238,8 +1238,7 @@ module qsc_tb;
   // BIST
   task automatic run_bist(bit expect_refused_while_busy, bit [31:0] expect_status, string what);
     bit [31:0]       status;
-    longint unsigned started, credit_pulses;
-    int              polls = 0;
+    longint unsigned started, credit_pulses, busy_until;
 
     reg_write(REG_BIST_CTRL, 32'h1);
     started = cycle;
@@ -1247,6 +1246,17 @@ module qsc_tb;
     reg_read(REG_BIST_STATUS, status);
     if (status[3:0] != 4'b0001 || status[15:8] != 0)
       fail($sformatf("%s: BIST_STATUS %08h just after start, expected busy only", what, status));
+    finish_bist(started, credit_pulses, expect_refused_while_busy, expect_status, what, busy_until);
+  endtask
+
+  // Waits out a run already seen busy. busy_until is the cycle at which the last read that still
+  // showed busy took its data.
+  task automatic finish_bist(longint unsigned started, longint unsigned credit_pulses, bit expect_refused_while_busy,
+                             bit [31:0] expect_status, string what, output longint unsigned busy_until);
+    bit [31:0] status;
+    int        polls = 0;
+
+    busy_until = u_axi.ready_at;
     ready_forbidden = 1'b1;
 
     // a request waits at port 1 for the whole run
@@ -1261,6 +1271,8 @@ module qsc_tb;
     do begin
       wait_cycles(60);
       reg_read(REG_BIST_STATUS, status);
+      if (status[0])
+        busy_until = u_axi.ready_at;
       if (++polls > 100) begin
         fail($sformatf("%s: BIST still busy after %0d cycles", what, cycle - started));
         return;
@@ -1281,6 +1293,74 @@ module qsc_tb;
       fail($sformatf("%s: STATUS.init_done high right after BIST", what));
     wait_init_done();
     drain();
+  endtask
+
+  // START AGAINST ONE REQUEST
+  // offset counts clk_core cycles from the BIST_CTRL write's address handshake to the first cycle
+  // the request is valid at port 0. The lead lines the two up from a clk_cfg edge; the AXI master
+  // runs without lags here, so the handshake always falls the same number of cycles later.
+  localparam int RaceLead = 3;
+
+  task automatic bist_race(int offset);
+    bit [16:0]       qid = fresh_qid(3);
+    bit [31:0]       status;
+    longint unsigned written_at, read_at, started, credit_pulses, busy_until;
+    longint unsigned taken_at = 0;
+    bit              taken = 1'b0;
+    string           what = $sformatf("BIST start against a request at %0d", offset);
+
+    core_reset(16, 0);
+    wait_init_done();
+
+    @(negedge clk_cfg);
+    wait_cycles(1);
+    fork
+      begin
+        wait_cycles(RaceLead + offset);
+        send(0, qid, OP_ENQUEUE);
+      end
+    join_none
+    reg_write(REG_BIST_CTRL, 32'h1);
+    written_at = u_axi.ready_at;
+    started = cycle;
+    credit_pulses = fill_rsp_credit_pulses;
+    reg_read(REG_BIST_STATUS, status);
+    read_at = u_axi.ready_at;
+
+    if (status == 32'h0000_0001)
+      finish_bist(started, credit_pulses, 1'b0, 32'h0000_0002, what, busy_until);
+    else if (status == 32'h0000_0008) begin
+      wait_cycles(100);
+      reg_expect(REG_BIST_STATUS, 32'h0000_0008, {what, ": BIST_STATUS after a refused start"});
+      reg_expect(REG_STATUS, 32'h0000_0005, {what, ": STATUS after a refused start"});
+      drain();
+    end else begin
+      fail($sformatf("%s: BIST_STATUS %08h just after start, expected busy only or refused only", what, status));
+      return;
+    end
+
+    // acceptance cycle of the request
+    foreach (sb.answer_log[i])
+      if (sb.answer_log[i].rsp.qid == qid) begin
+        taken = 1'b1;
+        taken_at = sb.answer_log[i].accepted;
+      end
+    if (!taken) begin
+      fail($sformatf("%s: request to %05h never answered", what, qid));
+      return;
+    end
+
+    if (status[0]) begin
+      note($sformatf("%s: BIST ran, request taken %0d cycles after the write", what, taken_at - written_at));
+      if (taken_at <= busy_until)
+        fail($sformatf("%s: BIST ran, yet the request was taken at cycle %0d and BIST read busy at %0d", what,
+                       taken_at, busy_until));
+    end else begin
+      note($sformatf("%s: start refused, request taken at %0d", what, longint'(taken_at) - longint'(written_at)));
+      if (taken_at >= read_at)
+        fail($sformatf("%s: start refused, yet the request was taken only at cycle %0d, after the read at %0d",
+                       what, taken_at, read_at));
+    end
   endtask
 
   task automatic test_bist();
@@ -1330,6 +1410,10 @@ module qsc_tb;
     // traffic after the failed run, on clean macros again
     push_churn(60);
     drain();
+
+    // START AGAINST A REQUEST, SWEPT OVER THE CLOCK CROSSING
+    for (int offset = -2; offset <= 7; offset++)
+      bist_race(offset);
   endtask
 
   // RESETS
