@@ -51,8 +51,13 @@ yosys -q -l "$out/ports.log" -p "read_liberty -lib $libraries $lib/fakeram_256x6
     > /dev/null 2>&1 || stop "cell ports" "$out/ports.log"
 
 # CHAINS
+# Top chains 0 to 7 each hold one plain head register in front of their slice.
+head_chains=""
+if [ "$level" = top ]; then
+    head_chains="0 1 2 3 4 5 6 7"
+fi
 python3 "$here/scan_chains.py" trace --top qsc_$level --ports "$out/ports.v" --models "$out/cells.v" "$root/model/fakeram_256x64.sv" \
-    --out "$out" -- "${netlists[@]}" > "$out/trace.log" 2>&1 || stop "chain trace" "$out/trace.log"
+    --head-chains $head_chains --out "$out" -- "${netlists[@]}" > "$out/trace.log" 2>&1 || stop "chain trace" "$out/trace.log"
 cat "$out/trace.log"
 
 iverilog -g2012 -o "$out/cell_check.vvp" -s cell_check "$out/cells.v" "$here/scan_shift_icg.v" "$out/cell_models.v" \

@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict
 
 FLOP = re.compile(r"^SDF[HL]x")
+PLAIN_FLOP = re.compile(r"^DFFHQNx")
+HEAD = "scan_head_q"
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICGx")
@@ -344,16 +346,18 @@ class Design:
                 break
             _, instance, pin = found
             block_pin = re.fullmatch(r"scan_out\[(\d+)\]", pin)
-            if FLOP.match(instance.cell) and pin == "QN":
+            head = PLAIN_FLOP.match(instance.cell) and HEAD in instance.name
+            if pin == "QN" and (FLOP.match(instance.cell) or head):
                 if instance.name in seen:
                     result["error"] = f"loops back to {shown(instance.name)}"
                     break
                 seen.add(instance.name)
                 result["flops"].append(shown(instance.name))
-                if "SI" not in instance.pins:
-                    result["error"] = f"{shown(instance.name)}.SI is unconnected"
+                serial = "D" if head else "SI"
+                if serial not in instance.pins:
+                    result["error"] = f"{shown(instance.name)}.{serial} is unconnected"
                     break
-                net = instance.pins["SI"]
+                net = instance.pins[serial]
             elif instance.cell in self.modules and block_pin:
                 if (instance.name, pin) in seen:
                     result["error"] = f"loops back to {shown(instance.name)}.{pin}"
@@ -430,11 +434,14 @@ def cell_models(used, library, functional):
 
 def cell_check(used):
     flops = sorted(cell for cell in used if FLOP.match(cell) and cell.startswith("SDFH"))
+    plain = sorted(cell for cell in used if PLAIN_FLOP.match(cell))
     gates = sorted(cell for cell in used if CLOCK_GATE.match(cell))
     lines = ["`timescale 1ns/1ps", "module cell_check;", "", "  reg clk = 1'b0, d, si, se, ena;",
              "  integer errors = 0;", "  integer step;"]
     for index, cell in enumerate(flops):
         lines += [f"  wire qn_{index};", f"  {cell} flop_{index} (.CLK(clk), .D(d), .SI(si), .SE(se), .QN(qn_{index}));"]
+    for index, cell in enumerate(plain):
+        lines += [f"  wire plain_{index};", f"  {cell} plain_flop_{index} (.CLK(clk), .D(d), .QN(plain_{index}));"]
     for index, cell in enumerate(gates):
         lines += [f"  wire gclk_{index};", f"  {cell} gate_{index} (.CLK(clk), .ENA(ena), .SE(se), .GCLK(gclk_{index}));"]
     lines += ["", "  task check(input ok, input [8*48-1:0] what);", "    if (ok !== 1'b1) begin",
@@ -444,8 +451,10 @@ def cell_check(used):
     lines += ["    for (step = 0; step < 8; step = step + 1) begin", "      {d, si, se} = step;",
               "      ena = 1'b0;", "      #1 clk = 1'b1;", "      #1;"]
     lines += [f"      check(qn_{index} === ~(se ? si : d), \"{cell} load\");" for index, cell in enumerate(flops)]
+    lines += [f"      check(plain_{index} === ~d, \"{cell} load\");" for index, cell in enumerate(plain)]
     lines += ["      {d, si, se} = ~step;", "      #1;"]
     lines += [f"      check(qn_{index} === (se ? d : si), \"{cell} hold\");" for index, cell in enumerate(flops)]
+    lines += [f"      check(plain_{index} === d, \"{cell} hold\");" for index, cell in enumerate(plain)]
     lines += ["      clk = 1'b0;", "      #1;", "    end", ""]
 
     lines += ["    for (step = 0; step < 4; step = step + 1) begin", "      {ena, se} = step;", "      #1;"]
@@ -456,8 +465,8 @@ def cell_check(used):
     lines += [f"      check(gclk_{index} === ~(ena & se), \"{cell} latched\");" for index, cell in enumerate(gates)]
     lines += ["      clk = 1'b0;", "      #1;", "    end", ""]
 
-    lines += [f"    if (errors == 0 && {len(flops)} > 0)",
-              f"      $display(\"CELLS PASS {len(flops)} scan flop and {len(gates)} clock gate cells\");",
+    counts = f"{len(flops)} scan flop, {len(plain)} plain flop and {len(gates)} clock gate cells"
+    lines += [f"    if (errors == 0 && {len(flops)} > 0)", f"      $display(\"CELLS PASS {counts}\");",
               "    else", "      $display(\"CELLS FAIL %0d errors\", errors);", "    $finish;", "  end", "",
               "endmodule", ""]
     return "\n".join(lines)
@@ -517,7 +526,9 @@ def trace_command(arguments):
         raise NetlistError(f"{top} has {len(modules[top].bits('scan_in'))} scan_in and {count} scan_out bits")
     flops = design.cells(FLOP, ["CLK", "SE"])
     gates = design.cells(CLOCK_GATE, ["SE"])
-    clock_of = {name: ports[0][0] for name, ports in flops}
+    heads = [(name, ports) for name, ports in design.cells(PLAIN_FLOP, ["CLK"]) if HEAD in name]
+    clock_of = {name: ports[0][0] for name, ports in flops + heads}
+    head_names = {name for name, _ in heads}
 
     # Chains
     owner = {}
@@ -536,6 +547,10 @@ def trace_command(arguments):
         chain["clocks"] = sorted({clock_of.get(flop) or "unknown" for flop in traced["flops"]})
         if len(chain["clocks"]) > 1 and not chain["error"]:
             chain["error"] = f"mixes clocks {', '.join(chain['clocks'])}"
+        chain["heads"] = [flop for flop in traced["flops"] if flop in head_names]
+        wanted = 1 if index in arguments.head_chains else 0
+        if len(chain["heads"]) != wanted and not chain["error"]:
+            chain["error"] = f"holds {len(chain['heads'])} head registers, {wanted} expected"
         chain["inversions"] = chain["length"] + chain["inverters"]
         chain["invert"] = chain["inversions"] % 2
         chain["first"] = traced["flops"][0] if traced["flops"] else ""
@@ -554,8 +569,9 @@ def trace_command(arguments):
 
     clocks = sorted({clock for clock in clock_of.values() if clock})
     loose = sorted(name for name, _ in flops if name not in owner)
-    summary = {"top": top, "flops": len(flops), "gates": len(gates), "clocks": clocks, "chains": chains,
-               "loose": loose, "enable_faults": enable_faults}
+    loose_heads = sorted(name for name in head_names if name not in owner)
+    summary = {"top": top, "flops": len(flops), "heads": len(heads), "gates": len(gates), "clocks": clocks,
+               "chains": chains, "loose": loose, "loose_heads": loose_heads, "enable_faults": enable_faults}
     with open(f"{arguments.out}/chains.json", "w") as handle:
         json.dump(summary, handle, indent=1)
     with open(f"{arguments.out}/chain_members.txt", "w") as handle:
@@ -568,8 +584,8 @@ def trace_command(arguments):
     for name, text in outputs.items():
         with open(f"{arguments.out}/{name}", "w") as handle:
             handle.write(text)
-    print(f"trace: {top}, {len(flops)} scan flops, {len(gates)} clock gates, {count} chains, "
-          f"clocks {', '.join(clocks) or 'none'}")
+    print(f"trace: {top}, {len(flops)} scan flops, {len(heads)} head registers, {len(gates)} clock gates, "
+          f"{count} chains, clocks {', '.join(clocks) or 'none'}")
 
 
 # REPORT
@@ -592,7 +608,8 @@ def report_command(arguments):
 
     passed = failed = 0
     notes = []
-    print(f"{'chain':>5}  {'flops':>6}  {'inversions':>10}  {'output':<8}  {'clock':<10}  {'captured':>8}  result")
+    print(f"{'chain':>5}  {'flops':>6}  {'heads':>5}  {'inversions':>10}  {'output':<8}  {'clock':<10}  "
+          f"{'captured':>8}  result")
     for chain in summary["chains"]:
         index = chain["chain"]
         reasons = [chain["error"]] if chain["error"] else []
@@ -617,18 +634,23 @@ def report_command(arguments):
                 captured = str(result["captured"])
         output = "-" if chain["error"] else "inverted" if chain["invert"] else "direct"
         clock = "+".join(chain["clocks"]) or "-"
-        print(f"{index:>5}  {chain['length']:>6}  {chain['inversions']:>10}  {output:<8}  {clock:<10}  "
-              f"{captured:>8}  {'FAIL' if reasons else 'PASS'}")
+        print(f"{index:>5}  {chain['length']:>6}  {len(chain['heads']):>5}  {chain['inversions']:>10}  {output:<8}  "
+              f"{clock:<10}  {captured:>8}  {'FAIL' if reasons else 'PASS'}")
         if reasons:
             failed += 1
             notes.append(f"chain {index}: " + "; ".join(reasons))
         else:
             passed += 1
 
-    if summary["loose"]:
+    loose, loose_heads = summary["loose"], summary["loose_heads"]
+    if loose or loose_heads:
         failed += 1
-        print(f"{'none':>5}  {len(summary['loose']):>6}  {'':>10}  {'':<8}  {'':<10}  {'':>8}  FAIL")
-        notes.append(f"{len(summary['loose'])} scan flops are on no chain: " + ", ".join(summary["loose"][:LISTED]))
+        print(f"{'none':>5}  {len(loose) + len(loose_heads):>6}  {len(loose_heads):>5}  {'':>10}  {'':<8}  {'':<10}  "
+              f"{'':>8}  FAIL")
+    if loose:
+        notes.append(f"{len(loose)} scan flops are on no chain: " + ", ".join(loose[:LISTED]))
+    if loose_heads:
+        notes.append(f"{len(loose_heads)} head registers are on no chain: " + ", ".join(loose_heads[:LISTED]))
     if summary["enable_faults"]:
         failed += 1
         notes.append(f"{len(summary['enable_faults'])} SE pins are not driven by scan_en: "
@@ -639,7 +661,8 @@ def report_command(arguments):
     for note in notes:
         print(note)
     on_chains = sum(chain["length"] for chain in summary["chains"])
-    print(f"{summary['flops']} scan flops, {on_chains} chain stages, {summary['gates']} clock gates with SE checked")
+    print(f"{summary['flops']} scan flops, {summary['heads']} head registers, {on_chains} chain stages, "
+          f"{summary['gates']} clock gates with SE checked")
     print(f"scan_shift: {passed} chains passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 else 1
 
@@ -652,6 +675,7 @@ def main():
     trace.add_argument("--ports", required=True)
     trace.add_argument("--models", required=True, nargs="+")
     trace.add_argument("--out", required=True)
+    trace.add_argument("--head-chains", type=int, nargs="*", default=[])
     trace.add_argument("netlist", nargs="+")
     report = commands.add_parser("report")
     report.add_argument("--trace", required=True)
