@@ -68,7 +68,13 @@ export POST_RESIZE_TCL := $(call mirror,$(FLOW_DIR)/top_resize.tcl,$(INPUTS_DIR)
 export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 
 # CLOCK TREE
-export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/post_cts.tcl,$(INPUTS_DIR)/post_cts.tcl)
+# Clock wires are estimated on M5, where the tree is routed, rather than at the platform's average.
+# SLICE_INSERTION_PS is the slice's mean clock latency to its registers at the slow corner (run 04).
+export PRE_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_pre_cts.tcl,$(INPUTS_DIR)/top_pre_cts.tcl)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+export SLICE_INSERTION_PS = 330
+export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_post_cts.tcl,$(INPUTS_DIR)/top_post_cts.tcl)
+export TOP_CLOCK_TRUNK_TCL := $(call mirror,$(FLOW_DIR)/top_clock_trunk.tcl,$(INPUTS_DIR)/top_clock_trunk.tcl)
 
 # ROUTING
 # Signals and clocks stay on M2 to M7 (MAX_ROUTING_LAYER above), under the M8 and M9 grid.
@@ -76,5 +82,7 @@ export PRE_FINAL_REPORT_TCL := $(call mirror,$(FLOW_DIR)/top_final_rc.tcl,$(INPU
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
 PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
+CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
+$(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)

@@ -1,0 +1,168 @@
+# SLICE CLOCK TRUNK
+# The slices' clock pins leave the tree that the tree builder made and hang on a trunk of their own:
+# down the centre channel from the north clock pin to the middle of the spine, then along the spine
+# to each slice, a buffer every 100 um. Delay cells then bring every slice to the latest one, and to
+# the register tree's mean arrival less the slice's own mean insertion delay (SLICE_INSERTION_PS),
+# so that the slices' port registers and the top's meet at the same time.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+if {$trunk_master eq "NULL" || $delay_master eq "NULL"} {
+    error "top_clock_trunk: trunk or delay buffer master missing"
+}
+set step [expr {100 * $dbu}]
+set ::trunk_count 0
+
+proc trunk_buffer {block master x y input} {
+    set name "clock_trunk_$::trunk_count"
+    incr ::trunk_count
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_out"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# Buffers along a path of corner points, one every step, the last one at the end point.
+proc trunk_path {block master points input step} {
+    set net $input
+    set carried 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set position [expr {$step - $carried}]
+        while {$position <= $length} {
+            set fraction [expr {double($position) / $length}]
+            set net [trunk_buffer $block $master [expr {$x0 + ($x1 - $x0) * $fraction}] \
+                [expr {$y0 + ($y1 - $y0) * $fraction}] $net]
+            set position [expr {$position + $step}]
+        }
+        set carried [expr {$length - ($position - $step)}]
+    }
+    lassign [lindex $points end] x y
+    return [trunk_buffer $block $master $x $y $net]
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# TRUNK
+set clock_port [$block findBTerm clk_core]
+set root [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMin]
+lassign $::env(TOP_SPINE) spine_bottom spine_top
+set spine_y [expr {int(($spine_bottom + $spine_top) / 2.0 * $dbu)}]
+set die [$block getDieArea]
+set channel_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set spine_net [trunk_path $block $trunk_master \
+    [list [list $port_x $port_y] [list $channel_x $port_y] [list $channel_x $spine_y]] $root $step]
+
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "qsc_slice"} continue
+    set pin [$inst findITerm clk_core]
+    lassign [pin_centre $pin] pin_x pin_y
+    $pin disconnect
+    set branch [trunk_path $block $trunk_master \
+        [list [list $channel_x $spine_y] [list $pin_x $spine_y] [list $pin_x $pin_y]] $spine_net $step]
+    $pin connect $branch
+    dict set slice_pins [$inst getName] [list $pin $branch $pin_x $pin_y]
+}
+
+# IDLE TREE BUFFERS
+# The slices' branches of the builder's tree now drive nothing.
+for {set pass 0} {$pass < 16} {incr pass} {
+    set idle {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        set output "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            lappend idle [list $inst $output]
+        }
+    }
+    if {[llength $idle] == 0} break
+    foreach entry $idle {
+        lassign $entry inst output
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+# BALANCE
+# One delay buffer at a time in front of each slice that is early, until every slice is within 15 ps
+# of the target, which is set once.
+proc register_mean_arrival {} {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match SDFH* $ref] && ![string match DFF* $ref]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [register_mean_arrival]
+set arrivals {}
+dict for {name entry} $slice_pins {
+    dict set arrivals $name [get_property [get_pins $name/clk_core] arrival_max_rise]
+}
+puts "top_clock_trunk: slice clocks before balancing [dict values $arrivals], register mean $register_mean"
+
+# The register tree waits for the slices where the trunk is slower than the slices' own insertion
+# delay allows, by delay cells between the clock port and the builder's root buffers.
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set tree_roots {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+        lappend tree_roots $iterm
+    }
+}
+set tree_net $root
+for {set round 0} {$round < 40 && $register_mean < $latest + $::env(SLICE_INSERTION_PS) - 15} {incr round} {
+    lassign [pin_centre [lindex $tree_roots 0]] root_x root_y
+    set delayed [trunk_buffer $block $delay_master $root_x $root_y $tree_net]
+    foreach iterm $tree_roots {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    set tree_net $delayed
+    estimate_parasitics -placement
+    set register_mean [register_mean_arrival]
+}
+set target [expr {max($latest, $register_mean - $::env(SLICE_INSERTION_PS))}]
+for {set round 0} {$round < 40} {incr round} {
+    set added 0
+    dict for {name entry} $slice_pins {
+        if {[get_property [get_pins $name/clk_core] arrival_max_rise] >= $target - 15} continue
+        lassign $entry pin branch pin_x pin_y
+        $pin disconnect
+        set branch [trunk_buffer $block $delay_master $pin_x $pin_y $branch]
+        $pin connect $branch
+        dict set slice_pins $name [list $pin $branch $pin_x $pin_y]
+        incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+dict for {name entry} $slice_pins {
+    puts [format "top_clock_trunk: %s clock at %.1f ps, target %.1f ps, register mean %.1f ps" \
+        $name [get_property [get_pins $name/clk_core] arrival_max_rise] $target $register_mean]
+}
+puts "top_clock_trunk: $::trunk_count trunk and delay buffers"

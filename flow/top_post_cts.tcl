@@ -1,0 +1,27 @@
+# SLICE CLOCKS
+# The tree is built without the slices' insertion delay, which the builder would otherwise add to every
+# register (821 ps of register latency against 340 ps at the slice pins in a trial). The slices then
+# move to a trunk of their own, balanced against the register tree (top_clock_trunk.tcl).
+set_wire_rc -clock -layer M5
+source $::env(TOP_CLOCK_TRUNK_TCL)
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean arrival of the built tree, so the SDC is read again here before
+# timing repair. SDC_FILE is no longer set at this stage, hence FLOW_SDC.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_latency
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_metrics 4 "cts after repair"

@@ -1,0 +1,2 @@
+# CLOCK WIRE ESTIMATE
+set_wire_rc -clock -layer M5
