@@ -28,7 +28,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
-.PHONY: slice-timing slice-cts-image slice-route slice-final
+.PHONY: slice-timing slice-cts-image slice-route slice-final slice-eco
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
 .PHONY: top-cts top-route top-final top-bumps top-views slice-sdc
 
@@ -61,6 +61,17 @@ slice-route: slice-cts
 # 6_final.odb, the final report, 6_final.v and the GDS.
 slice-final: slice-route
 	$(SLICE_ORFS) finish
+
+# ECO on the routed slice, as the variant eco: the routed database, its SDC and SPEF are copied in,
+# flow/slice_eco.tcl writes 6_1_fill, and the flow's final report and GDS steps follow.
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/qsc_slice/eco
+SLICE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco
+slice-eco: slice-final
+	mkdir -p $(SLICE_ECO_RESULTS)
+	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
+	$(SLICE_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(SLICE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 # The views come from the routed slice (or the stage that SLICE_VIEW_SOURCE names), each corner in a
 # session of its own, with the final layout's extracted parasitics where the stage has them.

@@ -102,12 +102,14 @@ for {set pass 0} {$pass < 16} {incr pass} {
 }
 
 # BALANCE
-# One delay buffer at a time in front of each slice that is early, until every slice is within 15 ps
-# of the target, which is set once.
-proc register_mean_arrival {} {
+# Delay cells go between a clock port and its tree's root buffers until the registers' mean arrival
+# reaches a target: for clk_core the latest slice pin plus the slices' own mean latency, for clk_cfg,
+# which shares timed paths with clk_core, the clk_core mean. Then one delay cell at a time goes in
+# front of each slice that is early, until every slice is within 15 ps of the target, set once.
+proc register_mean_arrival {clock} {
     set sum 0.0
     set count 0
-    foreach pin [get_pins -hierarchical */CLK] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
         set ref [get_property [get_cells -of_objects $pin] ref_name]
         if {![string match SDFH* $ref] && ![string match DFF* $ref]} continue
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -116,36 +118,93 @@ proc register_mean_arrival {} {
     return [expr {$sum / $count}]
 }
 
+proc delay_tree {block master clock port target} {
+    set root [[$block findBTerm $port] getNet]
+    set roots {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+            lappend roots $iterm
+        }
+    }
+    set net $root
+    set mean [register_mean_arrival $clock]
+    for {set round 0} {$round < 60 && $mean < $target - 15} {incr round} {
+        lassign [pin_centre [lindex $roots 0]] x y
+        set delayed [trunk_buffer $block $master $x $y $net]
+        foreach iterm $roots {
+            $iterm disconnect
+            $iterm connect $delayed
+        }
+        set net $delayed
+        estimate_parasitics -placement
+        set mean [register_mean_arrival $clock]
+    }
+    return $mean
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_mean [register_mean_arrival]
 set arrivals {}
 dict for {name entry} $slice_pins {
     dict set arrivals $name [get_property [get_pins $name/clk_core] arrival_max_rise]
 }
-puts "top_clock_trunk: slice clocks before balancing [dict values $arrivals], register mean $register_mean"
-
-# The register tree waits for the slices where the trunk is slower than the slices' own insertion
-# delay allows, by delay cells between the clock port and the builder's root buffers.
+puts "top_clock_trunk: slice clocks before balancing [dict values $arrivals]"
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set tree_roots {}
-foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
-        lappend tree_roots $iterm
+set register_mean [delay_tree $block $delay_master clk_core clk_core [expr {$latest + $::env(SLICE_INSERTION_PS)}]]
+set config_mean [delay_tree $block $delay_master clk_cfg clk_cfg $register_mean]
+puts "top_clock_trunk: register mean $register_mean ps on clk_core, $config_mean ps on clk_cfg"
+
+# LEAF BALANCE
+# The builder leaves ungated leaves about 100 ps ahead of the gated ones, which hold three quarters of
+# the registers, so port registers such as u_link_unit.message_credits came 200 ps before the mean and
+# missed setup by 196 ps. Each leaf whose registers come more than 20 ps before the clk_core mean gets
+# a delay cell in front of its driver, round by round.
+proc leaf_nets {clock} {
+    set leaves {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set ref [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match SDFH* $ref] && ![string match DFF* $ref]} continue
+        set net [get_nets -of_objects $pin]
+        dict lappend leaves [get_full_name $net] [get_property $pin arrival_max_rise]
     }
+    return $leaves
 }
-set tree_net $root
-for {set round 0} {$round < 40 && $register_mean < $latest + $::env(SLICE_INSERTION_PS) - 15} {incr round} {
-    lassign [pin_centre [lindex $tree_roots 0]] root_x root_y
-    set delayed [trunk_buffer $block $delay_master $root_x $root_y $tree_net]
-    foreach iterm $tree_roots {
-        $iterm disconnect
-        $iterm connect $delayed
+
+set leaf_delays 0
+for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    dict for {name arrivals} [leaf_nets clk_core] {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {$mean >= $register_mean - 20} continue
+        set net [$block findNet $name]
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set input [$inst findITerm CLK]
+        } elseif {[regexp {^BUF} $master]} {
+            set input [$inst findITerm A]
+        } else {
+            continue
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set delayed [trunk_buffer $block $delay_master $x $y [$input getNet]]
+        $input disconnect
+        $input connect $delayed
+        incr added
+        incr leaf_delays
     }
-    set tree_net $delayed
+    if {$added == 0} break
     estimate_parasitics -placement
-    set register_mean [register_mean_arrival]
 }
+set register_mean [register_mean_arrival clk_core]
+puts "top_clock_trunk: $leaf_delays leaf delay cells, register mean now $register_mean ps"
+
 set target [expr {max($latest, $register_mean - $::env(SLICE_INSERTION_PS))}]
 for {set round 0} {$round < 40} {incr round} {
     set added 0
@@ -162,7 +221,7 @@ for {set round 0} {$round < 40} {incr round} {
     estimate_parasitics -placement
 }
 dict for {name entry} $slice_pins {
-    puts [format "top_clock_trunk: %s clock at %.1f ps, target %.1f ps, register mean %.1f ps" \
-        $name [get_property [get_pins $name/clk_core] arrival_max_rise] $target $register_mean]
+    puts [format "top_clock_trunk: %s clock at %.1f ps, target %.1f ps" \
+        $name [get_property [get_pins $name/clk_core] arrival_max_rise] $target]
 }
 puts "top_clock_trunk: $::trunk_count trunk and delay buffers"

@@ -13,13 +13,18 @@ repair_clock_nets
 # timing repair. SDC_FILE is no longer set at this stage, hence FLOW_SDC.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# Flow only: scan inputs are timed for setup at 1 GHz while the test pins are free, and the repair then
+# refused the hold buffers that shift mode needs there (g_port[3].u_ingress.skid_data[45]/SI stayed
+# at -65 ps after 8,728 buffers). Shift runs at 10 ns, so SI setup is left out until sign-off.
+set_false_path -setup -to [get_pins */SI]
 estimate_parasitics -placement
 report_clock_latency
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose
