@@ -447,8 +447,17 @@ module qsc_counter_pipeline
   end
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && (rc_request_q || rc_replay_q || rc_retry_q)) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && (rc_request_q || rc_replay_q || rc_retry_q)) begin
       assert (!(rc_replay_q && !hit));
       assert ((hit_vec & (hit_vec - 1'b1)) == '0);
       assert ((victim_vec & (victim_vec - 1'b1)) == '0);

@@ -59,8 +59,17 @@ module qsc_fifo #(
   end
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(push && full && !pop));
       assert (!(pop && !not_empty));
     end

@@ -119,8 +119,17 @@ module qsc_issue
   assign credit_ok = credits_q != '0;
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (int'(init_issue) + int'(pick_install) + int'(pick_replay) + int'(pick_head) + int'(scrub_take) <= 1);
       assert (!(init_issue && !init_active));
       assert (credits_q <= 4'(RspCredits));

@@ -128,8 +128,17 @@ module qsc_link_if
   assign fill_word = fill_data_q[63:0];
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(lnk_credit && !send && credits_q == 2'd3));
     end
   end

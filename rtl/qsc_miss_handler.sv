@@ -428,8 +428,17 @@ module qsc_miss_handler
   end
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert ((match_vec & (match_vec - 1'b1)) == '0);
       assert ((close & (close - 1'b1)) == '0);
       assert ((pick_q & (pick_q - 1'b1)) == '0);

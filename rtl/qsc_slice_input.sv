@@ -117,8 +117,17 @@ module qsc_slice_input
   end
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(push[0] && count_q[0] == (PtrWidth+1)'(QueueDepth)));
       assert (!(push[1] && count_q[1] == (PtrWidth+1)'(QueueDepth)));
       assert (!(pop && !head_valid));

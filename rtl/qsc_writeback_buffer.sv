@@ -119,8 +119,17 @@ module qsc_writeback_buffer
   assign drain_word  = entry_q[head_q].word;
 
   // CHECKS
+  // The checks wait for a reset, since a simulation may start from any state.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert ((lookup_vec & (lookup_vec - 1'b1)) == '0);
       assert ((merge_vec & (merge_vec - 1'b1)) == '0);
       assert (!(push && !merge && valid_q[tail_q]));

@@ -75,6 +75,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export SLICE_INSERTION_PS = 330
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_post_cts.tcl,$(INPUTS_DIR)/top_post_cts.tcl)
 export TOP_CLOCK_TRUNK_TCL := $(call mirror,$(FLOW_DIR)/top_clock_trunk.tcl,$(INPUTS_DIR)/top_clock_trunk.tcl)
+export TOP_CLOCK_LEAVES_TCL := $(call mirror,$(FLOW_DIR)/top_clock_leaves.tcl,$(INPUTS_DIR)/top_clock_leaves.tcl)
 
 # ROUTING
 # Signals and clocks stay on M2 to M7 (MAX_ROUTING_LAYER above), under the M8 and M9 grid.
@@ -84,5 +85,5 @@ FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
 PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
 CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
-$(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL)
+$(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)
