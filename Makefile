@@ -2,15 +2,15 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 
-.PHONY: test function early checks four-state model signoff views clean-signoff
+.PHONY: test function early checks four-state model signoff views clean-signoff flat-timing
 
 # CI
 test:
 	tests/ci.sh
 
 function:
-	signoff run signoff/qsc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
-	signoff run signoff/qsc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_slice_function
+	signoff run signoff/qsc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+	signoff run signoff/qsc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_slice_function
 
 four-state:
 	tests/four_state/run.sh build/four_state
@@ -27,17 +27,32 @@ model:
 # HAND-OFF VIEWS (outside CI)
 # GDS, abstract, Liberty at three corners, netlist, SPEF and one SDC a mode, for each level.
 HANDOFF = build/handoff
-views: slice-final top-final
-	$(MAKE) slice-views slice-sdc top-views
+views:
+	$(MAKE) slice-eco
+	$(MAKE) slice-views slice-sdc SLICE_VARIANT=eco
+	$(MAKE) top-final
+	$(MAKE) top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/qsc_slice $(HANDOFF)/qsc_top
 	for ext in gds v spef; do \
-	    cp $(SLICE_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_slice/qsc_slice.$$ext && \
+	    cp $(SLICE_ECO_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_slice/qsc_slice.$$ext && \
 	    cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_top/qsc_top.$$ext || exit 1; \
 	done
 	cp $(SLICE_VIEW_DIR)/qsc_slice.lef $(SLICE_VIEW_DIR)/qsc_slice_*.lib $(SLICE_VIEW_DIR)/qsc_slice_*.sdc $(HANDOFF)/qsc_slice/
 	cp $(TOP_VIEW_DIR)/qsc_top.lef $(TOP_VIEW_DIR)/qsc_top_*.lib $(TOP_VIEW_DIR)/qsc_top_*.sdc $(HANDOFF)/qsc_top/
 	ls -l $(HANDOFF)/*
+
+# FLAT TIMING (outside CI)
+# Both levels' final netlists and sign-off's parasitics, one mode and corner a session.
+FLAT_MODE ?= func
+FLAT_CORNER ?= slow
+FLAT_SPEF = $(if $(filter slow,$(FLAT_CORNER)),SS,FF).spef
+flat-timing:
+	mkdir -p build/flat_timing
+	FLAT_TOP_NETLIST=build/signoff/qsc_top/layout/final.v FLAT_SLICE_NETLIST=build/signoff/qsc_slice/layout/final.v \
+	FLAT_TOP_SPEF=build/signoff/qsc_top/parasitics/$(FLAT_SPEF) FLAT_SLICE_SPEF=build/signoff/qsc_slice/parasitics/$(FLAT_SPEF) \
+	FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_REPORT=build/flat_timing/$(FLAT_MODE)_$(FLAT_CORNER).rpt \
+	    sta -no_init -exit scripts/flat_timing.tcl
 
 # SIGN-OFF (outside CI)
 # Every level to GDS, the sign-off command at each level, then the project's own checks. A failing step

@@ -42,4 +42,4 @@ Configuration and BIST
 Scan
 ----
 
-- Chains 0 to 7 are on clk_core and chain N runs through slice N. Chain 8 holds the clk_cfg flip-flops. Scan flip-flops invert their scan data (ASAP7's scan flip-flop has only an inverted output), so a chain's length and the polarity of each flip-flop come with the scan description that the flow writes.
+- Chains 0 to 7 are on clk_core and chain N runs through slice N, after one plain register at the top (scan_head_q[N]) that shifts in every mode. Chain 8 holds the clk_cfg flip-flops. Scan flip-flops invert their scan data (ASAP7's scan flip-flop has only an inverted output), so a chain's length and the polarity of each flip-flop come with the scan description that the flow writes.

@@ -24,7 +24,25 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
-repair_timing_helper -max_buffer_percent 40
+# Setup first. A scan input whose driver also feeds logic gets a buffer of its own before hold
+# repair: with the shared net the repair kept adding buffers elsewhere and left
+# g_port[3].u_ingress.out_data[11]/SI, fed by u_link_unit.message_credits[1], at -104.5 ps after
+# 7,181 hold buffers. A hold repair that reaches its buffer limit leaves the rest to the stages after.
+repair_timing -setup -verbose
+set isolated 0
+foreach pin [get_pins */SI] {
+    if {[get_property $pin slack_min] >= 0} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net]] <= 2} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
+        -buffer_name "scan_hold_$isolated" -net_name "scan_hold_net"
+    incr isolated
+}
+puts "top_post_cts: $isolated scan inputs on buffers of their own"
+estimate_parasitics -placement
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose} message]} {
+    puts "top_post_cts: hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose

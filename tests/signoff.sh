@@ -8,7 +8,7 @@ logs=build/signoff_steps
 mkdir -p $logs
 passed=0
 failed=0
-slice=build/flow/qsc_slice/results/asap7/qsc_slice/base
+slice=build/flow/qsc_slice/results/asap7/qsc_slice/eco
 top=build/flow/qsc_top/results/asap7/qsc_top/base
 
 step() {
@@ -27,8 +27,7 @@ step() {
 # Only SIGNOFF PASS counts: an open item fails the step here, and the pending list says why.
 signoff_level() {
     signoff run signoff/$1.toml -j $cores
-    tail -n 1 build/signoff/$1/report.txt 2>/dev/null
-    grep -q '"verdict": "pass"' build/signoff/$1/report.json
+    python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' build/signoff/$1/report.json
 }
 
 # SIGN-OFF COMMAND
