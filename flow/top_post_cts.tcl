@@ -27,7 +27,8 @@ report_checks -path_delay min -group_path_count 5 -format end
 # Setup first. A scan input whose driver also feeds logic gets a buffer of its own before hold
 # repair: with the shared net the repair kept adding buffers elsewhere and left
 # g_port[3].u_ingress.out_data[11]/SI, fed by u_link_unit.message_credits[1], at -104.5 ps after
-# 7,181 hold buffers. A hold repair that reaches its buffer limit leaves the rest to the stages after.
+# 7,181 hold buffers. Even so, the repair stalled at -103.8 ps on scan inputs with 7,800 buffers and
+# counting, so it stops at 12% buffers and leaves the rest to the ECO after routing.
 repair_timing -setup -verbose
 set isolated 0
 foreach pin [get_pins */SI] {
@@ -40,7 +41,7 @@ foreach pin [get_pins */SI] {
 }
 puts "top_post_cts: $isolated scan inputs on buffers of their own"
 estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 12 -verbose} message]} {
     puts "top_post_cts: hold repair stopped: $message"
 }
 detailed_placement

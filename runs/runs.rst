@@ -84,8 +84,30 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not run
      - 24,557
      - 19,502 core
+   * - 07 top clock tree trials (slices on a trunk, tree without insertion delay)
+     - 24f1b7e
+     - qsc_top
+     - clock tree, before repair
+     - registers 771 ps median, slices 405 to 419 ps
+     - 
+     - 
+     - not run
+     - not run
+     - 
+     - 
+   * - 08 slice routing and first sign-off
+     - d37fb28
+     - qsc_slice
+     - GDS, sign-off (extracted, per corner)
+     - -40.5
+     - -263
+     - +3.7 (FF)
+     - 0
+     - 0 (router and deck)
+     - 21,373 logic, 32,476 placed
+     - 19,502 core, 59.4%
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -93,3 +115,5 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _04_slice_clock_tree.rst: 04_slice_clock_tree.rst
 .. _05_top_placement.rst: 05_top_placement.rst
 .. _06_slice_density_040.rst: 06_slice_density_040.rst
+.. _07_top_clock_tree.rst: 07_top_clock_tree.rst
+.. _08_slice_route.rst: 08_slice_route.rst
