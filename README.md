@@ -2,36 +2,42 @@
 
 Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 64-bit state words (head, tail, packet and byte counts, parity) of the 16K most active of 128K egress queues, takes read, enqueue and dequeue updates on four valid/ready ports at up to four a cycle, and fills and writes back lines over a 96-bit credit link to the queue-state memory controller. It is built in ASAP7 at 1.0 GHz as one top level, `qsc_top`, with eight copies of one hardened slice, `qsc_slice`, and 80 `fakeram_256x64` macros.
 
-<img src="runs/img/qsc_slice_cts.png" width="120" alt="qsc_slice after its clock tree"> <img src="runs/img/qsc_top_place.png" width="240" alt="placed qsc_top">
+<img src="runs/img/qsc_slice_route.png" width="120" alt="routed qsc_slice"> <img src="runs/img/qsc_top_place.png" width="240" alt="placed qsc_top">
 
-The slice after its clock tree (run 04) and the top placed on the slice's views (run 05).
+The routed slice (run 08) and the top placed on the slice's views (run 05).
 
 ## Status
 
-Both levels are synthesized and placed, and the slice has its clock tree. The design is not signed off: no level has been routed yet, and `signoff` has been run only in part (lock, design, bench and mutants, and the early checks). Figures below name their run in `runs/` and the commit it was made from.
+The design is not signed off. The slice is routed, streamed to GDS and has had one whole `signoff` run (run 08): 22 checks pass, and slack, slew, clock slew, IR drop, the gate-level runs and the record check failed. An ECO stage on the routed slice answers the slack and slew misses (run 09). The top has its clock tree (run 07) and is being routed; it has had no sign-off run beyond the function checks. RTL is frozen at commit d7aa8bd. Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`) | signoff bench, d6f138d |
-| hit latency at most 12 cycles | 10 cycles | signoff bench, d6f138d |
-| clk_core 1.0 GHz at SS with OCV, slice | WNS +3.8 ps after placement (ideal clocks), -2.0 ps after the tree | 02, 56f4824; 04, 2672482 |
-| clk_core 1.0 GHz at SS with OCV, top | WNS -23.2 ps after placement, func mode, ideal top clocks | 05, 2672482 |
-| hold at FF | slice +2.2 ps after the tree (placement parasitics); top not run | 04, 2672482 |
-| SLVT at most 25% of cells | 7.1% (slice) | 02, 56f4824 |
-| slice at 56% utilization, rectangular | 55.1% after placement, 90.29 x 216.00 um core | 02, 56f4824 |
-| slice cells about 26,000 | 23,803 placed, 31,936 after the tree and hold repair (about 7,300 hold buffers) | 02, 56f4824; 04, 2672482 |
-| top: 2 x 4 slices, channels at most 10 um | placed | 05, 2672482 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | not run | |
-| routing, DRC, LVS, antennas | not run | |
-| scan shift and BIST on final netlists | not run (BIST passes on RTL, bench `test=bist`) | |
+| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`) | signoff bench, d7aa8bd |
+| hit latency at most 12 cycles | 10 cycles | signoff bench, d7aa8bd |
+| clk_core 1.0 GHz at SS with OCV, slice | -40.5 ps after routing (sign-off, extracted); ECO in run 09 | 08, d37fb28 |
+| clk_core 1.0 GHz at SS with OCV, top | -23.2 ps after placement, ideal top clocks; not routed | 05, 2672482 |
+| hold at FF | slice +3.7 ps (sign-off); top not routed | 08, d37fb28 |
+| SLVT at most 25% of cells | 7.1% (slice, placement) | 02, 56f4824 |
+| slice at 56% utilization, rectangular | 59.4% routed (sign-off), 90.288 x 216.0 um core, 94.608 x 220.32 um die | 08, d37fb28 |
+| slice cells about 26,000 | 21,373 logic cells, 32,476 placed with taps and buffers (sign-off) | 08, d37fb28 |
+| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine, 84.2% with the slices (floorplan check on the floorplan) | 8d5a00a |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.456% at 67.5 mW (over its share); top not run | 08, d37fb28 |
+| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top not routed | 08, d37fb28 |
+| line and branch coverage 90% | 100% of lines and branches at both levels | signoff coverage: top 496d2b9, slice run 08 |
+| scan shift through every chain | slice routed netlist: 2 of 2 chains; top placed netlist: 9 of 9 | tests/scan_shift, f2dc525 |
+| BIST on final netlists | not run on the final netlists yet (gate-level runs failed before d7aa8bd) | 08 |
 
-Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the full RTL of both levels; the self-checking bench (twelve runs, all passing on the RTL); the four-state run; the slice's floorplan, grid, scan, placement and clock tree; the top's floorplan, scan chains per clock and placement within 50 ps; the CI flow through slice placement.
+Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels (frozen); the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels); the four-state run; the scan shift simulation; the slice from floorplan to GDS; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and clock structure.
 
-Open: see `signoff/pending`. In short: the slice's logic packed toward the spine edge (which makes the northern macros' clocks late and costs about 7,300 hold buffers), the scan_en budget between the levels, the top's clock tree, and everything from routing on.
+Open: see `signoff/pending`. In short: the slice's IR drop (0.456% against 0.4%), the ECO'd slice's sign-off, the top's routing and whole sign-off, flat timing, and the hand-off views of the top.
+
+## RTL freeze
+
+RTL is frozen at commit d7aa8bd. The last two changes came from reports: the scan chain head registers at the top (a func-mode miss of 300.9 ps on scan_in[7] to u_slice_7 after the top's tree, commit 28b696c) and the RTL checks that wait for a reset (sign-off gatesim of the slice, 0 of 24 runs, commit d7aa8bd). From here on an RTL change needs a reason from a report, a review or a failing test. CI runs coverage from this commit on.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs a level off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur from Debian.
+The project needs the machine's `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs a level off. It also uses OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, OpenSTA, Python 3 and, for `make model` only, rumur from Debian.
 
 ## Use
 
@@ -39,9 +45,17 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. From a clean clone it took 27 minutes on 15 cores (commit 9c4ada7, 7 passed, 0 failed). With the bench's round-robin fairness and counter checks added afterwards, the top's mutants pass: 26 of 30 over all modules and 15 of 20 in control logic (`signoff run --only lock,design,bench,mutants`, both levels PASS or PARTIAL with nothing open).
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. The last clean-clone run (commit 9c4ada7, before coverage was added) took 27 minutes on 15 cores: 7 passed, 0 failed.
 
-Other targets: `make slice-place`, `make top-place`, `make four-state`, `make model` (protocol models, outside CI) and `make signoff`.
+Outside CI:
+
+| Target | What it does |
+| --- | --- |
+| `make slice-final`, `make slice-eco` | the slice to GDS, then the ECO on the routed database (variant `eco`) |
+| `make top-final` | the top to GDS, on the slice views in `build/flow/qsc_slice/views_6_final` |
+| `make views` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a mode) |
+| `make signoff` | `make views`, then `tests/signoff.sh`: `signoff` on both levels, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, floorplan and Vt checks |
+| `make model` | the protocol models |
 
 ## Layout
 
@@ -50,8 +64,8 @@ Other targets: `make slice-place`, `make top-place`, `make four-state`, `make mo
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | bench, reference model, macro model, protocol models |
 | `constraints/` | SDC for both levels, func and shift modes |
-| `flow/` | ORFS configurations and hooks (floorplan, grid, scan, placement) |
-| `scripts/`, `tests/` | own checks and the four-state run |
-| `signoff/` | sign-off configurations, locked limits, pending list |
+| `flow/` | ORFS configurations and hooks (floorplan, grid, scan, placement, clock, ECO, views) |
+| `scripts/`, `tests/` | own checks: floorplan, Vt share, bump points, flat timing, four-state and scan shift runs |
+| `signoff/` | sign-off configurations, locked limits, bump source points (generated by `scripts/bump_sources.tcl`), pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | run table and records |
