@@ -8,7 +8,7 @@ The routed slice (run 08) and the top placed on the slice's views (run 05).
 
 ## Status
 
-The design is not signed off. The slice is routed, streamed to GDS and has had one whole `signoff` run (run 08): 22 checks pass, and slack, slew, clock slew, IR drop, the gate-level runs and the record check failed. An ECO stage on the routed slice answers the slack and slew misses (run 09). The top has its clock tree (run 07) and is being routed; it has had no sign-off run beyond the function checks. RTL is frozen at commit d7aa8bd. Figures below name their run in `runs/` and the commit it was made from.
+The design is not signed off. The slice is routed, streamed to GDS and has had one whole `signoff` run (run 08): 22 checks pass, and slack, slew, clock slew, IR drop, the gate-level runs and the record check failed. The gate-level runs pass since the RTL checks wait for a reset (d7aa8bd). An ECO stage on the routed slice answers the slack and slew misses (run 09). The top has its clock tree (run 07) and is being routed; it has had no sign-off run beyond the function checks. RTL is frozen at commit d7aa8bd. Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -25,7 +25,7 @@ The design is not signed off. The slice is routed, streamed to GDS and has had o
 | routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top not routed | 08, d37fb28 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | signoff coverage: top 496d2b9, slice run 08 |
 | scan shift through every chain | slice routed netlist: 2 of 2 chains; top placed netlist: 9 of 9 | tests/scan_shift, f2dc525 |
-| BIST on final netlists | not run on the final netlists yet (gate-level runs failed before d7aa8bd) | 08 |
+| BIST on final netlists | slice: the bench's test=bist run, like its other eleven, passes on the slice's synthesized and routed netlists from three random starts and all ones (sign-off gatesim, 24 of 24); top: not run | gatesim on run 08's netlists, d7aa8bd |
 
 Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels (frozen); the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels); the four-state run; the scan shift simulation; the slice from floorplan to GDS; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and clock structure.
 
