@@ -21,6 +21,6 @@ Edits and the flow's own timing (flow SDC with the test pins free, both corners 
 
 A first round without the memory buffers and the margin reached +0.06 ps and was stopped before routing, since a margin that thin would not survive extraction.
 
-The edits touched 501 nets and 490 wires were removed, which was too many: a threshold swap keeps the cell's footprint and pins, so its nets did not need routing again. Detailed routing of those nets started from 2,376 violations and went down slowly (1,876, 495, 475 over the next passes), each pass scanning the whole slice for about half an hour. The next ECO should remove only the wires of moved or resized cells.
+The edits touched 501 nets and 490 wires were removed, which was too many: a threshold swap keeps the cell's footprint and pins, so its nets did not need routing again. Detailed routing of those nets went through 2,376, 495, 475, 1 and 0 violations in about 1 h 35 min, the first pass alone scanning the whole slice for half an hour. The next ECO should remove only the wires of moved or resized cells.
 
-Not reached in this session: the end of detailed routing, the final report, the GDS and the sign-off run of the ECO variant.
+After routing, the flow's final report (both corners loaded, flow SDC) gives WNS -2.86 ps and TNS -11.4 ps, against +5.2 ps before routing: the rerouted nets lost about 8 ps. Its drop estimate is unchanged at 0.78% (flow activity). The sign-off run of the ECO variant is run 11.

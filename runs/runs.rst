@@ -106,8 +106,30 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 (router and deck)
      - 21,373 logic, 32,476 placed
      - 19,502 core, 59.4%
+   * - 09 slice ECO (memory clock buffers, slew, setup by sizing and threshold)
+     - d7aa8bd
+     - qsc_slice
+     - GDS of the variant eco
+     - -2.9 (flow, both corners)
+     - -11.4
+     - +9.9 before routing
+     - 0
+     - 0 (router)
+     - 154 resized, 11 buffers added
+     - 
+   * - 10 top tree, repair and routing
+     - 00dda78
+     - qsc_top
+     - clock tree; detailed routing running
+     - -200.5 (flow, after the tree)
+     - -2,410
+     - -103.9, 873 endpoints
+     - 0 (global route)
+     - not reached
+     - 5,450 hold buffers added
+     - 85% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -117,3 +139,5 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _06_slice_density_040.rst: 06_slice_density_040.rst
 .. _07_top_clock_tree.rst: 07_top_clock_tree.rst
 .. _08_slice_route.rst: 08_slice_route.rst
+.. _09_slice_eco.rst: 09_slice_eco.rst
+.. _10_top_tree_and_route.rst: 10_top_tree_and_route.rst
