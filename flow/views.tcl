@@ -21,7 +21,7 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
     source $::env(FLOW_SDC)
     if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
     write_sdc -no_timestamp $views/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
-    return
+    exit
 }
 
 # CONSTRAINTS
