@@ -128,8 +128,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not reached
      - 5,450 hold buffers added
      - 85% with the slices
+   * - 11 slice sign-off after the ECO
+     - 00dda78
+     - qsc_slice
+     - sign-off, whole run
+     - -2.9
+     - -11.4
+     - +1.2 (FF)
+     - 0
+     - 0 (router and deck)
+     - 21,373 logic
+     - 19,502 core, 59.4%
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -141,3 +152,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _08_slice_route.rst: 08_slice_route.rst
 .. _09_slice_eco.rst: 09_slice_eco.rst
 .. _10_top_tree_and_route.rst: 10_top_tree_and_route.rst
+.. _11_slice_eco_signoff.rst: 11_slice_eco_signoff.rst

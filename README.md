@@ -8,28 +8,28 @@ The routed slice (run 08) and the top placed on the slice's views (run 05).
 
 ## Status
 
-The design is not signed off. The slice is routed, streamed to GDS and has had one whole `signoff` run (run 08): 22 checks pass, and slack, slew, clock slew, IR drop, the gate-level runs and the record check failed. The gate-level runs pass since the RTL checks wait for a reset (d7aa8bd). An ECO stage on the routed slice answers the slack and slew misses (run 09). The top has its clock tree (run 07) and is being routed; it has had no sign-off run beyond the function checks. RTL is frozen at commit d7aa8bd. Figures below name their run in `runs/` and the commit it was made from.
+The design is not signed off. The slice is routed, streamed to GDS and signed off except for two open items: after its ECO (runs 09 and 11) every `signoff` check passes but setup slack (-2.9 ps at SS, 7 endpoints) and IR drop (0.456% against the slice's 0.4%), so its verdict with the pending list is OPEN. The top has its floorplan, grid, scan chains and clock tree (runs 07 and 10); its detailed routing was still running when this was written, so the top has had no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd. Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`) | signoff bench, d7aa8bd |
-| hit latency at most 12 cycles | 10 cycles | signoff bench, d7aa8bd |
-| clk_core 1.0 GHz at SS with OCV, slice | -40.5 ps after routing (sign-off, extracted); ECO in run 09 | 08, d37fb28 |
-| clk_core 1.0 GHz at SS with OCV, top | -23.2 ps after placement, ideal top clocks; not routed | 05, 2672482 |
-| hold at FF | slice +3.7 ps (sign-off); top not routed | 08, d37fb28 |
+| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`) | 11, 00dda78 |
+| hit latency at most 12 cycles | 10 cycles | 11, 00dda78 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup -2.9 ps after the ECO (sign-off, extracted); -40.5 ps before it | 11 and 08 |
+| clk_core 1.0 GHz at SS with OCV, top | -200.5 ps after the tree (flow, placement parasitics); not routed | 10, 00dda78 |
+| hold at FF | slice +1.2 ps (sign-off); top -103.9 ps after the tree (flow) | 11; 10 |
 | SLVT at most 25% of cells | 7.1% (slice, placement) | 02, 56f4824 |
-| slice at 56% utilization, rectangular | 59.4% routed (sign-off), 90.288 x 216.0 um core, 94.608 x 220.32 um die | 08, d37fb28 |
-| slice cells about 26,000 | 21,373 logic cells, 32,476 placed with taps and buffers (sign-off) | 08, d37fb28 |
-| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine, 84.2% with the slices (floorplan check on the floorplan) | 8d5a00a |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.456% at 67.5 mW (over its share); top not run | 08, d37fb28 |
-| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top not routed | 08, d37fb28 |
-| line and branch coverage 90% | 100% of lines and branches at both levels | signoff coverage: top 496d2b9, slice run 08 |
-| scan shift through every chain | slice routed netlist: 2 of 2 chains; top placed netlist: 9 of 9 | tests/scan_shift, f2dc525 |
-| BIST on final netlists | slice: the bench's test=bist run, like its other eleven, passes on the slice's synthesized and routed netlists from three random starts and all ones (sign-off gatesim, 24 of 24); top: not run | gatesim on run 08's netlists, d7aa8bd |
+| slice at 56% utilization, rectangular | 59.4% routed, core 90.288 x 216.0 um (19,502 um2), die 94.608 x 220.32 um (20,844 um2) | 11, 00dda78 |
+| slice cells about 26,000 | 21,373 logic cells, 32,476 placed with taps and buffers | 08, d37fb28 |
+| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um; 84.8% with the slices after the tree (floorplan check) | 10, 00dda78 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.456% at 67.6 mW (over its share); top not run | 11, 00dda78 |
+| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top not routed | 11, 00dda78 |
+| line and branch coverage 90% | 100% of lines and branches at both levels | 11 (slice), signoff coverage at 496d2b9 (top) |
+| scan shift through every chain | slice routed netlist: 2 of 2 chains of 2,448 flops; top placed netlist: 9 of 9 | tests/scan_shift, f2dc525 |
+| BIST on final netlists | slice: the bench's test=bist run, like its other eleven, passes on the synthesized and the ECO netlist from three random starts and all ones (sign-off gatesim); top: not run | 11, 00dda78 |
 
-Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels (frozen); the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels); the four-state run; the scan shift simulation; the slice from floorplan to GDS; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and clock structure.
+Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels (frozen); the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels after the freeze); the four-state run; the scan shift simulation; the slice from floorplan through its ECO to GDS and hand-off views; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and clock structure.
 
-Open: see `signoff/pending`. In short: the slice's IR drop (0.456% against 0.4%), the ECO'd slice's sign-off, the top's routing and whole sign-off, flat timing, and the hand-off views of the top.
+Open: see `signoff/pending`. In short: the slice's setup (-2.9 ps) and IR drop (0.456%), the top's clock balance (ungated leaves 180 ps ahead of the register mean, scan hold -103.9 ps), its routing and whole sign-off, flat timing, and the top's hand-off views.
 
 ## RTL freeze
 
