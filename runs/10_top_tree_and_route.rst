@@ -28,4 +28,4 @@ The two worst paths show that the tree is not yet balanced where it matters:
 
 The next tree should balance every leaf, gated subtrees included, against the mean as it moves, with more than one delay cell a round where a leaf is far off, and take the slice latency (285 ps) from the routed slice's sign-off.
 
-Routing: global routing started at 03:57 and detailed routing had not ended when this record was written. No sign-off run of the top's layout exists yet.
+Routing: global routing had no overflow (M2 17.6%, M3 12.7%, M4 21.3%, M5 6.9%, M6 20.8%, M7 0.3% of capacity). The first pass of detailed routing ended with 15,806 violations after about 40 minutes, and routing had not ended when this record was written, so no sign-off run of the top's layout exists. The spine holds the top's logic at about 85% of its area with 5,450 hold buffers and 409 clock delay cells added, and a better-balanced tree, with far fewer hold buffers, should come before the next routing attempt.
