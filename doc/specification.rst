@@ -50,7 +50,7 @@ Each update port has an ingress register with a two-entry skid buffer at the wes
 
 Each slice answers into its own response queue at the port end of the spine. The slice holds credits for that queue (8 at reset) and issues an operation that will answer only while it holds one, so stage W never waits. Each port takes one response a cycle from the heads of the eight queues whose heads are its own, round robin, into a two-entry output buffer. A port that holds rsp_ready low blocks the queues whose heads are its own.
 
-The link unit at the east edge takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
+The link unit at the east edge registers the link inputs (mem_req_credit, mem_rsp_valid, mem_rsp_data) before any logic, so a credit counts and a fill is taken one cycle after it arrives. It takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
 
 The AXI4-Lite block runs on clk_cfg. It takes one write and one read at a time, so writes are at least three clk_cfg cycles apart. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. Start and clear commands cross to clk_core as a one-cycle clk_cfg strobe and act once, on its first clk_core cycle.
 
@@ -222,7 +222,7 @@ rst_core_n and rst_cfg_n are asynchronous inputs, each synchronized by two flip-
 
 Every flip-flop is on a scan chain, and every clock gate is the kit's integrated gate behind a wrapper, with its test enable on scan_en. The modes are func (test_mode and scan_en low) and shift (both high). Chains do not mix clocks. Chains 0 to 7 enter their slice through a plain register at the top (scan_head_q), because a scan_in port wired straight to a far slice cannot meet the top's input budget (450 ps) and the slice's (400 ps) in one cycle. Those eight registers are the only flip-flops outside the chains' scan cells, and each adds one stage to its chain.
 
-The top's clock reaches its registers and the slices in two parts. The registers get a tree built without the slices' insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 100 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07).
+The top's clock reaches its registers and the slices in two parts. The slices' clock pins leave the net before the tree is built, and the tree builder balances the registers and clock gates with their insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 100 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency (285 ps at the slow corner) after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. A leaf that the builder reaches late over a long wire (the scan head registers at the north edge, the west end of the spine) is moved to the nearest point of the trunk that is early enough, and every early leaf gets delay cells in front of its driver. The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07); built without insertion delay, it left the gated registers 100 ps after the free ones (runs/ 10).
 
 Floorplan
 ---------

@@ -32,6 +32,27 @@ module qsc_link_unit (
   logic [81:0]      fill_head;          // {bad, qid, word}
   logic [3:0]       fill_credits_owed;
   logic             credit_grant;
+  logic             credit_in;
+  logic             fill_in_valid;
+  logic [95:0]      fill_in_data;
+
+  // LINK INPUT REGISTERS
+  // The link inputs are registered before any logic. Taken straight from the ports, with the
+  // controller's 550 ps input budget, the fill buffer's clock gate enables and the message credit
+  // count missed setup by up to 73 ps after the clock tree.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      fill_in_valid <= 1'b0;
+    end else begin
+      credit_in <= mem_req_credit;
+      fill_in_valid <= mem_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_in_data <= mem_rsp_data;
+  end
 
   // LINK QUEUES
   for (genvar s = 0; s < 8; s++) begin : g_slice
@@ -83,7 +104,7 @@ module qsc_link_unit (
       message_credits <= '0;
       mem_req_valid <= 1'b0;
     end else begin
-      message_credits <= message_credits + 8'(mem_req_credit) - 8'(send != '0);
+      message_credits <= message_credits + 8'(credit_in) - 8'(send != '0);
       mem_req_valid <= send != '0;
     end
   end
@@ -99,7 +120,7 @@ module qsc_link_unit (
   assign mem_req_data = {out_type, 13'd0, out_qid, out_word};
 
   // FILL BUFFER
-  assign message_bad = mem_rsp_data[95:94] != 2'd3 || mem_rsp_data[93:81] != '0;
+  assign message_bad = fill_in_data[95:94] != 2'd3 || fill_in_data[93:81] != '0;
 
   qsc_fifo #(
     .POINTER_BITS(3),
@@ -108,8 +129,8 @@ module qsc_link_unit (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .push(mem_rsp_valid),
-    .push_data({message_bad, mem_rsp_data[80:0]}),
+    .push(fill_in_valid),
+    .push_data({message_bad, fill_in_data[80:0]}),
     .pop(fill_pending),
     .not_empty(fill_pending),
     .head(fill_head)
@@ -158,7 +179,7 @@ module qsc_link_unit (
 
   always_ff @(posedge clk) begin
     if (checks_on && rst_n) begin
-      assert (!(mem_req_credit && message_credits == 8'hff));
+      assert (!(credit_in && message_credits == 8'hff));
       assert (fill_credits_owed <= 4'd8);
     end
   end
