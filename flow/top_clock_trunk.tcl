@@ -1,8 +1,8 @@
 # SLICE CLOCK TRUNK
-# The slices' clock pins leave the tree that the tree builder made and hang on a trunk of their own:
-# down the centre channel from the north clock pin to the middle of the spine, then along the spine
-# to each slice, a buffer every 100 um. Delay cells then bring every slice to the latest one, and to
-# the register tree's mean arrival less the slice's own mean insertion delay (SLICE_INSERTION_PS),
+# The slices' clock pins left the tree before it was built (top_pre_cts.tcl) and hang on a trunk of
+# their own: down the centre channel from the north clock pin to the middle of the spine, then along
+# the spine to each slice, a buffer every 100 um. Delay cells then bring every slice to the latest one,
+# and to the register tree's mean arrival less the slice's own mean insertion delay (SLICE_INSERTION_PS),
 # so that the slices' port registers and the top's meet at the same time.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -79,27 +79,34 @@ foreach inst [$block getInsts] {
 }
 
 # IDLE TREE BUFFERS
-# The slices' branches of the builder's tree now drive nothing.
-for {set pass 0} {$pass < 16} {incr pass} {
-    set idle {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-        set output "NULL"
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+# Any buffer of the builder's tree that drives nothing goes, here and after top_clock_leaves.tcl has
+# moved leaves (none here while the slices leave the tree before it is built).
+proc remove_idle_clock_buffers {block} {
+    set removed 0
+    for {set pass 0} {$pass < 16} {incr pass} {
+        set idle {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            set output "NULL"
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+            }
+            if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+            if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                lappend idle [list $inst $output]
+            }
         }
-        if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-            lappend idle [list $inst $output]
+        if {[llength $idle] == 0} break
+        foreach entry $idle {
+            lassign $entry inst output
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
         }
     }
-    if {[llength $idle] == 0} break
-    foreach entry $idle {
-        lassign $entry inst output
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-    }
+    return $removed
 }
+remove_idle_clock_buffers $block
 
 # BALANCE
 # Delay cells go between a clock port and its tree's root buffers until the registers' mean arrival

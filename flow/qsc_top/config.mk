@@ -70,10 +70,13 @@ export POST_DETAIL_PLACE_TCL := $(POST_GLOBAL_PLACE_TCL)
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, rather than at the platform's average.
-# SLICE_INSERTION_PS is the slice's mean clock latency to its registers at the slow corner (run 04).
+# The slices' clock pins leave the tree before it is built (top_pre_cts.tcl), so the builder balances
+# registers and clock gates with their insertion delay.
+# SLICE_INSERTION_PS is the slice's clock latency at the slow corner after its ECO (sign-off run 11,
+# clock_latency_ns 0.285).
 export PRE_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_pre_cts.tcl,$(INPUTS_DIR)/top_pre_cts.tcl)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-export SLICE_INSERTION_PS = 330
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export SLICE_INSERTION_PS = 285
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_post_cts.tcl,$(INPUTS_DIR)/top_post_cts.tcl)
 export TOP_CLOCK_TRUNK_TCL := $(call mirror,$(FLOW_DIR)/top_clock_trunk.tcl,$(INPUTS_DIR)/top_clock_trunk.tcl)
 export TOP_CLOCK_LEAVES_TCL := $(call mirror,$(FLOW_DIR)/top_clock_leaves.tcl,$(INPUTS_DIR)/top_clock_leaves.tcl)
