@@ -83,6 +83,7 @@ export TOP_CLOCK_LEAVES_TCL := $(call mirror,$(FLOW_DIR)/top_clock_leaves.tcl,$(
 
 # ROUTING
 # Signals and clocks stay on M2 to M7 (MAX_ROUTING_LAYER above), under the M8 and M9 grid.
+export PRE_GLOBAL_ROUTE_TCL := $(call mirror,$(FLOW_DIR)/top_pre_grt.tcl,$(INPUTS_DIR)/top_pre_grt.tcl)
 export PRE_FINAL_REPORT_TCL := $(call mirror,$(FLOW_DIR)/top_final_rc.tcl,$(INPUTS_DIR)/top_final_rc.tcl)
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
@@ -90,4 +91,5 @@ PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
 CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
 $(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL)
+$(RESULTS_PATH)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)
