@@ -28,4 +28,34 @@ They draw through the same M1/M2 rail segments and the same via stacks from the 
 
 Two failed attempts of round 2 are kept in the script's comments: the setup repair with buffer removal stopped on net7470 (RSZ-0074, the global router's route, read from the routed layout, reached 1 of its 11 pins), and a repair run before the global router had started crashed in its callback (signal 11 in GlobalRouter::addDirtyNet).
 
-Sign-off of the round-3 layout (``signoff run signoff/qsc_slice.toml``, this session): setup and hold met at every corner and IR drop under the share, so both pending rows were removed; the figures are in ``runs/signoff.csv`` and the run table. One oddity: the second round's log counted its 54 touched nets with 0 wires to remove, so the global router's incremental pass had already taken their wires off; detailed routing routed them again.
+Sign-off of the round-3 layout (``signoff run signoff/qsc_slice.toml -j 6 --record``, commit 850d477 with the pending rows removed): SIGNOFF PASS, 27 checks passed, the rest not applicable. Figures from that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 11 (eco)
+     - Run 13 (eco3)
+   * - setup slack, SS
+     - -2.9 ps
+     - +8.3 ps
+   * - hold slack, FF
+     - +1.2 ps
+     - +1.1 ps
+   * - IR drop
+     - 0.456% (3.19 mV)
+     - 0.394% (2.76 mV)
+   * - power in the workload window
+     - 67.6 mW
+     - 67.6 mW
+   * - clock latency, skew (SS)
+     - 285 ps, 46 ps
+     - 285 ps, 46 ps
+   * - DRC, LVS
+     - 0, pass
+     - 0, pass
+   * - gatesim (the bench's twelve runs, test=bist among them, on two netlists)
+     - 24 of 24
+     - 24 of 24
+
+The IR margin is thin (0.394% against 0.4%): a denser M5 strap pitch in a new floorplan is still the way to a real margin. The scan shift simulation passes on the round-3 netlist (2 of 2 chains, 4,896 stages). One oddity: the second round's log counted its 54 touched nets with 0 wires to remove, so the global router's incremental pass had already taken their wires off; detailed routing routed them again.

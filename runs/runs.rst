@@ -139,8 +139,30 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 (router and deck)
      - 21,373 logic
      - 19,502 core, 59.4%
+   * - 12 top tree balanced (third tree, after the link input registers)
+     - 850d477
+     - qsc_top
+     - global route
+     - +0.4 (flow, global route)
+     - 0
+     - 0 (flow); -41.3 slow, one corner, after the tree
+     - 0
+     - not reached
+     - 5,652 + 2,020 hold buffers
+     - 85% with the slices
+   * - 13 slice ECO rounds 2 and 3, sign-off
+     - 850d477
+     - qsc_slice
+     - sign-off, whole run: PASS
+     - +8.3
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 (router and deck)
+     - 21,373 logic
+     - 19,502 core, 59.4%
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -153,3 +175,5 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _09_slice_eco.rst: 09_slice_eco.rst
 .. _10_top_tree_and_route.rst: 10_top_tree_and_route.rst
 .. _11_slice_eco_signoff.rst: 11_slice_eco_signoff.rst
+.. _12_top_tree_balanced.rst: 12_top_tree_balanced.rst
+.. _13_slice_eco_rounds_2_3.rst: 13_slice_eco_rounds_2_3.rst

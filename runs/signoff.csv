@@ -4,18 +4,18 @@ qsc_slice,bench_epoch_hit_updates_per_cycle,4
 qsc_slice,bench_hit_latency_max_cycles,10
 qsc_slice,bench_hit_updates_per_cycle,4
 qsc_slice,bench_workload_from_ns,1174
-qsc_slice,bench_workload_link_messages_per_cycle,0.91
+qsc_slice,bench_workload_link_messages_per_cycle,0.911
 qsc_slice,bench_workload_to_ns,3274
-qsc_slice,bench_workload_updates_per_cycle,3.33
-qsc_slice,cell_area_um2,4493.8
+qsc_slice,bench_workload_updates_per_cycle,3.341
+qsc_slice,cell_area_um2,4494.47
 qsc_slice,core_area_um2,19502.2
 qsc_slice,die_area_um2,20844
 qsc_slice,excepted_endpoints,0
 qsc_slice,exceptions,2
-qsc_slice,hold_slack_ns,0.001211
+qsc_slice,hold_slack_ns,0.001072
 qsc_slice,period_ns,1
-qsc_slice,power_mw,67.6243
-qsc_slice,setup_slack_ns,-0.002859
+qsc_slice,power_mw,67.6272
+qsc_slice,setup_slack_ns,0.008329
 qsc_slice,synth_cells,23103
 qsc_slice,timed_endpoints,21456
-qsc_slice,wire_length_um,228524
+qsc_slice,wire_length_um,228525
