@@ -161,8 +161,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 (router and deck)
      - 21,373 logic
      - 19,502 core, 59.4%
+   * - 14 top routing on the balanced tree
+     - 850d477
+     - qsc_top
+     - detailed routing, second pass (not ended)
+     - +0.4 (flow, global route)
+     - 0
+     - 0 (flow, global route)
+     - 0 (global route)
+     - 16,071 after the router's first pass
+     - 39,371 standard cells
+     - 85% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -177,3 +188,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _11_slice_eco_signoff.rst: 11_slice_eco_signoff.rst
 .. _12_top_tree_balanced.rst: 12_top_tree_balanced.rst
 .. _13_slice_eco_rounds_2_3.rst: 13_slice_eco_rounds_2_3.rst
+.. _14_top_route.rst: 14_top_route.rst
