@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. The last clean-clone run (commit 9c4ada7, before coverage was added) took 27 minutes on 15 cores: 7 passed, 0 failed.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. The last clean-clone run, of commit 850d477 with an empty HOME, passed (7 passed, 0 failed) in 53 minutes at low priority beside the top's routing; on an idle machine the previous one took 27 minutes.
 
 Outside CI:
 
