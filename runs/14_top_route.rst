@@ -24,7 +24,7 @@ Global routing (``5_1_grt``), with the repair after it at a hold margin of 5 ps 
 
 A first attempt at the repair, with the tree's 15 ps margin, was stopped after 27 minutes and 2,526 buffers, because the misses below zero did not move (-42.9 ps in all) while buffers went on being added for the margin. A diagnostic ``make print-...`` of ORFS with another DONT_USE_CELLS rewrote the top's synthesis stamp in between, and the next ``make top-route`` went back to synthesis; it was stopped before anything past the canonical RTL was written, the stamp's and that file's dates were set back, and ``make -q`` then found synthesis through the tree up to date.
 
-Detailed routing was slow. Its first pass ended after 54 minutes with 16,071 violations (run 10's tree: 15,806), and the second pass was running when this record was written. The picture shows why: the top's 39,371 standard cells, 27,762 of them logic and port buffers, 7,672 hold buffers, 2,286 buffers that give scan inputs nets of their own and 1,736 clock cells, sit in the 51.84 um spine, packed at its centre. 
+Detailed routing was slow. Its first pass ended after 54 minutes with 16,071 violations (run 10's tree: 15,806), its second after another 64 minutes with 2,775 (1,490 on M2, 798 on M3), and the third was running when this record was written. The picture shows why: the top's 39,371 standard cells, 27,762 of them logic and port buffers, 7,672 hold buffers, 2,286 buffers that give scan inputs nets of their own and 1,736 clock cells, sit in the 51.84 um spine, packed at its centre. 
 The first pass's violations by layer (5_2_route log):
 
 .. list-table::

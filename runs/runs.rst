@@ -164,12 +164,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 14 top routing on the balanced tree
      - 850d477
      - qsc_top
-     - detailed routing, second pass (not ended)
+     - detailed routing, third pass (not ended)
      - +0.4 (flow, global route)
      - 0
      - 0 (flow, global route)
      - 0 (global route)
-     - 16,071 after the router's first pass
+     - 16,071 after the router's first pass, 2,775 after its second
      - 39,371 standard cells
      - 85% with the slices
 

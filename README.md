@@ -8,7 +8,7 @@ The routed slice (run 08) and the top after global routing (run 14).
 
 ## Status
 
-The slice is signed off: `signoff run signoff/qsc_slice.toml` says SIGNOFF PASS on its layout after three ECO rounds on the routed database (run 13, commit 850d477, figures in `runs/signoff.csv`). The top is not signed off. Its clock tree is balanced (run 12), its global route has no overflow and met setup in the flow, and its detailed routing was in its second pass with thousands of violations when this was written (run 14), so the top has no GDS, no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+The slice is signed off: `signoff run signoff/qsc_slice.toml` says SIGNOFF PASS on its layout after three ECO rounds on the routed database (run 13, commit 850d477, figures in `runs/signoff.csv`). The top is not signed off. Its clock tree is balanced (run 12), its global route has no overflow and met setup in the flow, and its detailed routing was in its third pass when this was written, with 2,775 violations after the second (run 14), so the top has no GDS, no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
