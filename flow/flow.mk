@@ -199,9 +199,15 @@ top-checks:
 	openroad -exit -no_init -no_splash -python $(FLOW_REPO)/scripts/check_floorplan.py \
 	    $(TOP_RESULTS)/3_place.odb $(FLOW_REPO)/flow/qsc_top/config.mk
 
+# One stage at one corner in one mode, as sign-off times it: make top-timing TOP_TIMING_SOURCE=5_1_grt
+# TOP_TIMING_CORNER=fast TOP_TIMING_MODE=shift.
+TOP_TIMING_SOURCE ?= 3_place
+TOP_TIMING_CORNER ?= slow
+TOP_TIMING_MODE ?= func
 top-timing:
-	TIMING_CORNER=slow TIMING_SOURCE=3_place \
-	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl RUN_LOG_NAME_STEM=3_timing_func_slow run
+	TIMING_CORNER=$(TOP_TIMING_CORNER) TIMING_SOURCE=$(TOP_TIMING_SOURCE) SIGNOFF_MODE=$(TOP_TIMING_MODE) \
+	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl \
+	    RUN_LOG_NAME_STEM=$(TOP_TIMING_SOURCE)_timing_$(TOP_TIMING_MODE)_$(TOP_TIMING_CORNER) run
 
 top-image:
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(TOP_RESULTS)/3_place.odb \

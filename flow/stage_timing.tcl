@@ -11,7 +11,12 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 set ::env(SDC_FREE_TEST_PINS) 0
 source $::env(FLOW_SDC)
-estimate_parasitics -placement
+# From global routing on, the routes' parasitics; before it, placement's estimate.
+if {[string index $stage 0] >= 5} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # CELLS
 set block [ord::get_db_block]

@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 }
 set register_mean [leaf_mean_arrival clk_core]
 set rehung 0
+set tap_isolation {}
 dict for {name arrivals} [leaf_nets clk_core] {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set late [expr {$mean - $register_mean}]
@@ -99,15 +100,23 @@ dict for {name arrivals} [leaf_nets clk_core] {
         continue
     }
     lassign $best tap_net tap_x tap_y tap_arrival
+    # The leaves hang on the trunk behind one buffer a tap, which they share, so that the trunk carries
+    # one more input where it carried a wire and a buffer for every leaf: with 71 leaves hung directly
+    # (run 15), the added load made the western slices 27 to 87 ps later than the target, and nothing
+    # that balances by adding delay could bring them back.
+    set tap_name [$tap_net getName]
+    if {![dict exists $tap_isolation $tap_name]} {
+        dict set tap_isolation $tap_name [trunk_buffer $block $trunk_master $tap_x $tap_y $tap_net]
+    }
     $input disconnect
     set branch [trunk_path $block $trunk_master [list [list $tap_x $tap_y] [list $x $tap_y] [list $x $y]] \
-        $tap_net $step]
+        [dict get $tap_isolation $tap_name] $step]
     $input connect $branch
     puts [format "top_clock_leaves: leaf %s, %.1f ps late, hangs on the trunk at %.1f ps, %.0f um away" \
         $name $late $tap_arrival [expr {$best_distance / double($dbu)}]]
     incr rehung
 }
-puts "top_clock_leaves: $rehung late leaves moved to the trunk, [remove_idle_clock_buffers $block] idle buffers removed"
+puts "top_clock_leaves: $rehung late leaves moved to the trunk behind [dict size $tap_isolation] tap buffers, [remove_idle_clock_buffers $block] idle buffers removed"
 estimate_parasitics -placement
 
 # EARLY LEAVES
