@@ -172,8 +172,41 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 16,071 after the router's first pass, 2,775 after its second
      - 39,371 standard cells
      - 85% with the slices
+   * - 15 top at placement density 0.40, M2 and M3 held back in global routing
+     - ea6392e
+     - qsc_top
+     - detailed routing, second pass (not ended)
+     - -171.5 (flow, global route)
+     - -5,551
+     - -66.0 (flow, global route)
+     - 0 (global route)
+     - 15,167 after the router's first pass
+     - 45,210 standard cells, 12,339 of them hold buffers
+     - 85% with the slices
+   * - 15 variant d30 (density 0.30)
+     - ea6392e
+     - qsc_top
+     - global route, stopped in its hold repair
+     - +0.7 (flow, global route, before hold repair)
+     - 0
+     - -65.6, TNS -25,772 (flow, still repairing)
+     - 0 (global route)
+     - not reached
+     - 
+     - 85% with the slices
+   * - 15 variant trunk (0.40 placement, leaves behind tap buffers, 928974b)
+     - 928974b
+     - qsc_top
+     - clock tree; global route running
+     - 
+     - 
+     - -57.9 (flow, after the tree, buffer limit)
+     - 
+     - not reached
+     - slices 404.8 to 422.7 ps against 419.6
+     - 85% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -189,3 +222,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _12_top_tree_balanced.rst: 12_top_tree_balanced.rst
 .. _13_slice_eco_rounds_2_3.rst: 13_slice_eco_rounds_2_3.rst
 .. _14_top_route.rst: 14_top_route.rst
+.. _15_top_spread_spine.rst: 15_top_spread_spine.rst
