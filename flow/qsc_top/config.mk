@@ -54,11 +54,11 @@ export PDN_TCL := $(call mirror,$(FLOW_DIR)/top_pdn.tcl,$(INPUTS_DIR)/top_pdn.tc
 # Chains 0 to 7 run through the slices in the RTL and go on through a share of the top's clk_core
 # flops each. Chain 8 takes the clk_cfg flops alone.
 export SCAN_CLOCK_CHAINS = clk_core:0,1,2,3,4,5,6,7 clk_cfg:8
-# The spine's standard cells fill about 28% of it. At the platform's density of 0.60 placement packed
-# them into its centre, and the hold buffers after the tree packed it further: detailed routing then
-# left 16,071 violations after its first pass, half of them on M2 there (run 14). At 0.40 the cells
-# spread over about two thirds of the spine's length and leave room for the hold repair.
-export PLACE_DENSITY = 0.40
+# The spine's standard cells fill about 28% of it, and placement packs them into its centre at the
+# platform's density of 0.60. Spread at 0.40, they cost the link unit's gather of the slice queues
+# 170 ps of setup after global routing and cut the router's first pass only from 16,071 to 15,167
+# violations (runs 14 and 15), so the platform's density stands.
+export PLACE_DENSITY = 0.60
 # Routability rounds are off at the top: ten of them took most of the 18 minutes of global placement
 # and moved the worst 0.5% of tiles only from 1.10 to 1.09 of capacity. Timing-driven placement is off
 # too: it starts by removing every buffer, the scan enable tree with them, and a dont-touch tree stops
