@@ -72,7 +72,29 @@ A one-corner check of the 0.40 tree (the flow's ``4_cts.odb``, a global route of
 
 At the fast corner the slices' clock pins came at 257 to 398 ps (target about 262 ps, the registers' median 442.5 ps less the slice's 168 ps), and the 80 registers of u_return_path.g_slice[1], whose leaves hang on the trunk near slice 1, at up to 520 ps, 133 ps after the register that feeds their scan inputs.
 
-``flow/top_clock_leaves.tcl`` now hangs the moved leaves behind one buffer a tap point, shared by every leaf on that tap (commit 928974b). Variant ``trunk`` took the 0.40 placement and built the tree again with it: 71 leaves moved behind 3 tap buffers, and the slices came in at 404.8 to 422.7 ps against a target of 419.6 ps. Its hold repair after the tree also stopped at the limit (5,774 buffers, -57.9 ps left).
+``flow/top_clock_leaves.tcl`` now hangs the moved leaves behind one buffer a tap point, shared by every leaf on that tap (commit 928974b). Variant ``trunk`` took the 0.40 placement and built the tree again with it: 71 leaves moved behind 3 tap buffers, and the slices came in at 404.8 to 422.7 ps against a target of 419.6 ps. Its hold repair after the tree also stopped at the limit (5,774 buffers, -57.9 ps left). After global routing (then stopped, before detailed routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global routing (flow)
+     - 0.40, leaves on the trunk
+     - 0.40, leaves behind tap buffers
+   * - hold before its repair
+     - -153.2 ps, TNS -72,810 ps
+     - -102.2 ps, TNS -28,719 ps
+   * - hold buffers added there
+     - 6,564
+     - 3,846
+   * - hold after the repair
+     - -66.0 ps
+     - -27.8 ps (45 endpoints)
+   * - setup in the final report
+     - -171.5 ps (102 endpoints)
+     - -64.9 ps (33 endpoints)
+   * - standard cells
+     - 45,210
+     - 42,501
 
 Global routing (0.40)
 ---------------------
@@ -124,7 +146,37 @@ M2 carries 99,669 um of wire (run 14: 117,137 um) and still half the violations.
 
 Not run here: the top's final report, GDS, sign-off of its layout, flat timing, views.
 
-RTL checks at the top
----------------------
+Bench
+-----
 
-``signoff run signoff/qsc_top.toml --only lock,design,bench,coverage,mutants`` on commit ea6392e (RTL as at 6bc656e): lock, design, bench (16 of 16), coverage and mutants pass. The mutants check passes with 9 survivors in its notes, among them ``u_config_core.epoch_interval[0]`` stuck at 1, the BIST controller's DRAIN state and two in the write-back buffer's merge; together with the slice's 5 survivors of run 13, they are the next work on the bench.
+``signoff run signoff/qsc_top.toml --only lock,design,bench,coverage,mutants`` on commit ea6392e (RTL as at 6bc656e) passed with 9 survivors among the top's mutants, and the slice's run 13 left 5. The bench then got four new checks, all in ``tb/qsc_tb.sv`` within the existing runs: test=misses evicts the lowest-rank way in every way of every slice and churns dirty queues through one set with one or two link credits out; test=credits counts the requests that each slice takes with the link stalled, which must be equal and at least 8; test=ordering fills a set in every slice with the waiting owner on a different miss entry each round; test=bist polls the status back to back near the end of the march. With them (``--out build/signoff/tb_top`` and ``tb_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage
+     - Mutants, all
+     - Mutants, control
+     - Survivors
+   * - qsc_top
+     - 16 of 16
+     - pass
+     - 90% (27 of 30), was 86.7%
+     - 85% (17 of 20), was 75%
+     - 6, was 9
+   * - qsc_slice
+     - 15 of 15
+     - pass
+     - 86.7% (26 of 30)
+     - 95% (19 of 20)
+     - 5, unchanged
+
+The victim ranks, the miss entry count and the BIST status now catch the top's survivors in the rank logic of u_slice_3, the miss entry of u_slice_3 and the BIST controller's DRAIN state. Still surviving, with what a test would need:
+
+- the write-back merge of u_slice_7 (two mutants) and the slice's write-back count reset to 1: a push in the exact cycle that a write-back drains, and a count of the write-back entries taken against a nearly full buffer;
+- u_config_core.epoch_interval[0] stuck at 1: epochs one cycle longer, seen only by timing epoch ends over several epochs;
+- the slice's miss handler waking entry 4 through parking slot 0 alone: the waiting owner of entry 4 parked in slot 0, with its response held;
+- the compare of one memory (u_bank0.u_way3) in BIST: a fault in one memory only, which the fault package cannot place yet;
+- the clock-gate inversion, the tag initialisation's bank order, '~init_active' in the issue stage and the answer register's reset: by our reading these change nothing at the ports (a return-path entry written half a cycle early with the same data, a sweep that ends one cycle later, no request during initialisation, a register that its reset stage clears after two cycles against the four that the integration notes require). That reading was not proved.

@@ -910,6 +910,63 @@ module qsc_tb;
     reg_read(REG_LOCAL_FILLS, local_after);
     if (local_after - local_before != 1)
       fail($sformatf("LOCAL_FILLS rose by %0d, expected 1", local_after - local_before));
+
+    rank_victims();
+    writeback_churn();
+  endtask
+
+  // VICTIM BY RANK IN EVERY WAY OF EVERY SLICE
+  // Four queues fill the ways of a set in order. The queue in way v gets one request and the
+  // others four, so the next miss must evict way v. Only the lowest rank decides here, since
+  // a tie would go to way 0 and one epoch boundary keeps way v strictly lowest.
+  task automatic rank_victims();
+    int mark;
+    for (int v = 0; v < 4; v++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int s = 0; s < 8; s++)
+          send(s % 4, qid_make(s, s % 2, 176 + v, t), OP_ENQUEUE, 1 + pick(20));
+        drain(2000);
+      end
+      for (int t = 0; t < 4; t++)
+        if (t != v)
+          for (int s = 0; s < 8; s++)
+            repeat (3) send(s % 4, qid_make(s, s % 2, 176 + v, t), OP_ENQUEUE, 1 + pick(20));
+      drain(2000);
+      mark = link_log.size();
+      for (int s = 0; s < 8; s++)
+        send(s % 4, qid_make(s, s % 2, 176 + v, 4), OP_READ);
+      drain(2000);
+      for (int s = 0; s < 8; s++)
+        for (int t = 0; t < 4; t++)
+          if (t == v)
+            expect_writeback(qid_make(s, s % 2, 176 + v, t), mark,
+                             $sformatf("slice %0d, lowest rank in way %0d", s, v));
+          else
+            expect_no_writeback(qid_make(s, s % 2, 176 + v, t), mark,
+                                $sformatf("slice %0d, lowest rank in way %0d", s, v));
+    end
+  endtask
+
+  // WRITE-BACK CHURN
+  // Five dirty queues rotate through the four ways of a set while the controller keeps only one
+  // or two message credits out. Misses are then often served from the write-back buffer, and
+  // victims are pushed again while their entry still waits behind older ones that drain.
+  task automatic writeback_churn();
+    int capacity = link_capacity;
+    for (int s = 0; s < 8; s++) begin
+      link_capacity = 1 + s % 2;
+      fill_latency  = 4;
+      for (int i = 0; i < 120; i++) begin
+        int        t = (i + i / 5) % 5;
+        bit [16:0] q = qid_make(s, i % 2, 184 + s % 2, t);
+        send(i % 2, q, (i % 7 == 3) ? OP_DEQUEUE : OP_ENQUEUE, 1 + pick(40));
+        if (i % 9 == 4)
+          send(2 + i % 2, q, OP_READ);
+      end
+      drain();
+    end
+    link_capacity = capacity;
+    fill_latency  = 20;
   endtask
 
   // ERRORS
@@ -1091,6 +1148,20 @@ module qsc_tb;
     send(3, qid_make(6, 1, 130, 4), OP_ENQUEUE);
     drain();
 
+    // A FULL SET IN EVERY SLICE
+    // Five new queues of one set leave the fifth owner waiting for a way. Misses to other sets
+    // are opened first in later rounds, so the waiting owner takes a different miss entry each time.
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < 8; s++) begin
+        for (int k = 0; k < round; k++)
+          send(s % 4, qid_make(s, (s + 1) % 2, 137 + k, 20 + round), OP_ENQUEUE);
+        for (int t = 0; t < 5; t++)
+          send(s % 4, qid_make(s, s % 2, 136, 8 * round + t), OP_ENQUEUE);
+        send(s % 4, qid_make(s, s % 2, 136, 8 * round + 4), OP_DEQUEUE, 0);
+      end
+      drain();
+    end
+
     // CASE B: PARKED UPDATES KEEP THEIR RESOURCES
     for (int t = 0; t < 6; t++)
       send(0, qid_make(5, 0, 120, t), OP_ENQUEUE);
@@ -1159,6 +1230,37 @@ module qsc_tb;
       fail($sformatf("%s: link ran at most %0d messages back to back after credits returned", what, link_run_max));
   endtask
 
+  // Every slice has eight miss entries. With the link stalled, new queues of one slice hold
+  // their entries, so each slice takes the same number of requests before its port stops.
+  task automatic miss_entry_audit();
+    int taken [8];
+    for (int s = 0; s < 8; s++) begin
+      longint unsigned taken_before;
+      drain();
+      credit_withhold = 1'b1;
+      wait_cycles(4);
+      for (int i = credits_out; i > 0; i--)
+        send(1 + i % 3, fresh_qid((s + 4) % 8), OP_READ);
+      wait_cycles(100);
+      if (credits_out != 0 || sb.open_count() != 0)
+        fail($sformatf("bench: link credits not used up (%0d left, %0d open)", credits_out, sb.open_count()));
+      taken_before = accepted_total[0];
+      for (int i = 0; i < 16; i++)
+        send(0, fresh_qid(s), OP_READ);
+      wait_cycles(150);
+      taken[s] = int'(accepted_total[0] - taken_before);
+      credit_withhold = 1'b0;
+      tx_flush();
+      drain();
+    end
+    note($sformatf("miss entries, link stalled: %0d %0d %0d %0d %0d %0d %0d %0d requests taken by slice",
+                   taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]));
+    foreach (taken[s])
+      if (taken[s] != taken[0] || taken[s] < 8 || taken[s] >= 16)
+        fail($sformatf("miss entries: slice %0d took %0d requests with the link stalled, slice 0 took %0d", s,
+                       taken[s], taken[0]));
+  endtask
+
   task automatic push_churn(int steps);
     for (int j = 0; j < steps; j++)
       for (int p = 0; p < 4; p++)
@@ -1203,6 +1305,8 @@ module qsc_tb;
                          per_slice[k]));
       drain();
     end
+
+    miss_entry_audit();
 
     // PARKING SLOTS FULL
     // With the link stalled, eight new queues of slice 7 take every miss
@@ -1268,12 +1372,17 @@ module qsc_tb;
       if (status[3:0] != 4'b1001)
         fail($sformatf("%s: BIST_STATUS %08h after a start while busy, expected busy and refused", what, status));
     end
+    // Polls run back to back near the end of the march, so the first read after busy falls
+    // comes within a few cycles of done and must already show the final fail map.
     do begin
-      wait_cycles(60);
+      if (cycle - started < 2300)
+        wait_cycles(60);
       reg_read(REG_BIST_STATUS, status);
       if (status[0])
         busy_until = u_axi.ready_at;
-      if (++polls > 100) begin
+      if (status[0] && (status[2:1] != 2'b00 || status[15:8] != 8'h00))
+        fail($sformatf("%s: BIST_STATUS %08h while busy, expected no result before the end", what, status));
+      if (++polls > 600) begin
         fail($sformatf("%s: BIST still busy after %0d cycles", what, cycle - started));
         return;
       end
