@@ -23,9 +23,9 @@ ORFS_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must point at the OpenROAD-flow-
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) \
     FLOW_VARIANT=$(SLICE_VARIANT) $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
-# Two top runs go side by side on the 15 cores, so the top has a thread count of its own. Detailed
-# routing repeats exactly only at a fixed count.
-TOP_CORES = 7
+# The top's detailed routing takes about 5 CPU hours a pass (run 15), so a top run takes 14 of the 15
+# cores. Detailed routing repeats exactly only at a fixed count.
+TOP_CORES = 14
 TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=$(TOP_VARIANT) $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') SLICE_VARIANT=$(SLICE_VARIANT) \
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
