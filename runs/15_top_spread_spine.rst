@@ -144,6 +144,8 @@ The router's first pass left 15,167 violations after 47.6 minutes (run 14: 16,07
 
 M2 carries 99,669 um of wire (run 14: 117,137 um) and still half the violations. Spreading the cells and holding back half of M2 changed the first pass by 6%, so the packing was not its main cause. The router's database holds 3.4 million V1 shapes from the M1-M2 rail vias and about 970,000 V7 and V8 cuts from the grid over the whole die, and each pass took 5 CPU hours. Not yet tried: the global-route adjustment on every layer, and a lighter via pattern in the grid.
 
+The second pass left 2,027 violations after another 72 minutes (run 14: 2,775 after 64), 591 of them end-of-line keep-outs on M2. The third pass was stopped at 80% with 1,406, so that run 16, placed at 0.60 again with the tap buffers, could route on 14 threads.
+
 Not run here: the top's final report, GDS, sign-off of its layout, flat timing, views.
 
 Bench

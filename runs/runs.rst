@@ -175,12 +175,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 15 top at placement density 0.40, M2 and M3 held back in global routing
      - ea6392e
      - qsc_top
-     - detailed routing, second pass (not ended)
+     - detailed routing, third pass (stopped)
      - -171.5 (flow, global route)
      - -5,551
      - -66.0 (flow, global route)
      - 0 (global route)
-     - 15,167 after the router's first pass
+     - 15,167 after the router's first pass, 2,027 after its second
      - 45,210 standard cells, 12,339 of them hold buffers
      - 85% with the slices
    * - 15 variant d30 (density 0.30)
@@ -205,8 +205,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not reached
      - slices 404.8 to 422.7 ps against 419.6
      - 85% with the slices
+   * - 16 top at density 0.60 with the trunk's tap buffers
+     - 76f7c91
+     - qsc_top
+     - global route; detailed routing running
+     - +1.1 (flow, global route)
+     - 0
+     - +5.0 (flow, global route)
+     - 0 (global route)
+     - not reached
+     - 40,277 standard cells, 8,456 of them hold buffers
+     - 85% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -223,3 +234,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _13_slice_eco_rounds_2_3.rst: 13_slice_eco_rounds_2_3.rst
 .. _14_top_route.rst: 14_top_route.rst
 .. _15_top_spread_spine.rst: 15_top_spread_spine.rst
+.. _16_top_tap_buffers.rst: 16_top_tap_buffers.rst
