@@ -8,28 +8,28 @@ The routed slice (run 08) and the top after global routing (run 14).
 
 ## Status
 
-The slice is signed off: `signoff run signoff/qsc_slice.toml` says SIGNOFF PASS on its layout after three ECO rounds on the routed database (run 13, commit 850d477, figures in `runs/signoff.csv`). The top is not signed off and has no GDS yet. Run 15 (commit ea6392e) placed it again at a density of 0.40 with half of M2 held back in global routing, after run 14's router left 16,071 violations after its first pass. That cost 170 ps of setup after global routing and cut the first pass only to 15,167, so the density is back at 0.60 (commit 76f7c91). The same run showed that late clock leaves hung directly on the slices' trunk made four slices up to 87 ps late; tap buffers (commit 928974b) bring all eight within 15 ps of their target at the tree. The top's detailed routing of run 15 was in its second pass when this was written, so the top has no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+The slice is signed off: `signoff run signoff/qsc_slice.toml` says SIGNOFF PASS on its layout after three ECO rounds on the routed database (run 13, commit 850d477, figures in `runs/signoff.csv`). The top is not signed off and has no GDS yet. Run 15 (commit ea6392e) placed it at a density of 0.40 with half of M2 held back in global routing, after run 14's router left 16,071 violations after its first pass. That cost 170 ps of setup after global routing and cut the first pass only to 15,167, so the density is back at 0.60 (commit 76f7c91). Run 15 also showed that late clock leaves hung directly on the slices' trunk made four slices up to 87 ps late, and tap buffers now hold all eight within 15 ps of their target (commit 928974b). Run 16 (76f7c91) took both: after global routing the flow reads setup +1.1 ps and hold +5.0 ps, without overflow. Its detailed routing, on 14 threads, was running when this was written, so the top has no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 13, 850d477 |
 | hit latency at most 12 cycles | 10 cycles | 13, 850d477 |
 | clk_core 1.0 GHz at SS with OCV, slice | setup +8.3 ps (sign-off, extracted) | 13, 850d477 |
-| clk_core 1.0 GHz at SS with OCV, top | +0.4 ps after global routing at density 0.60 (flow, both corners in one session); -171.5 ps at density 0.40; not routed | 14, 850d477; 15, ea6392e |
-| hold at FF | slice +1.1 ps (sign-off); top: -66.0 ps in the flow's report after global routing (run 15), not measured on a routed top | 13; 15 |
+| clk_core 1.0 GHz at SS with OCV, top | +1.1 ps after global routing (flow, both corners in one session); not routed | 16, 76f7c91 |
+| hold at FF | slice +1.1 ps (sign-off); top: +5.0 ps after global routing (flow, both corners in one session), not measured on a routed top | 13; 16 |
 | SLVT at most 25% of cells | 7.1% (slice, placement) | 02, 56f4824 |
 | slice at 56% utilization, rectangular | 59.4% routed, core 90.288 x 216.0 um (19,502 um2), die 94.608 x 220.32 um (20,844 um2) | 13, 850d477 |
 | slice cells about 26,000 | 21,373 logic cells, 32,476 placed with taps and buffers | 13, 850d477 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um (207,433 um2); 85% with the slices | 14, 850d477 |
 | IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.394% at 67.6 mW; top not run | 13, 850d477 |
-| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top: global route without overflow, 15,167 violations after the router's first pass, detailed routing not ended | 13; 15 |
+| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top: global route without overflow (run 16); at density 0.40, 15,167 violations after the router's first pass and 2,027 after its second (run 15); detailed routing not ended | 13; 15, 16 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 13 (slice); 15, ea6392e (top) |
 | scan shift through every chain | slice round-3 netlist: 2 of 2 chains; top final logic (global-route netlist): 9 of 9 chains | 13, 14 |
 | BIST on final netlists | slice: the bench's test=bist run, like its other eleven, passes on the synthesized and the round-3 netlist (sign-off gatesim, 24 of 24); top: passes on the synthesized netlist (12 of 12), not run on a final netlist | 13; 14 |
 
-Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels); the four-state run; the scan shift simulation; the slice from floorplan through three ECO rounds to GDS, sign-off and hand-off views; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and balanced clock tree.
+Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 90%, slice 86.7%, run 15); the four-state run; the scan shift simulation; the slice from floorplan through three ECO rounds to GDS, sign-off and hand-off views; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and balanced clock tree.
 
-Open: see `signoff/pending`. In short: the top's detailed routing, then its GDS, whole sign-off, flat timing and hand-off views; the top's setup after global routing at density 0.40 and its hold, which the flow repairs up to its buffer limit; the tap buffers of the slices' trunk, built but not yet routed; surviving mutants at both levels (9 at the top, 5 in the slice), whose checks pass but which need better tests; the IR margin of the slice is thin (0.394% against 0.4%).
+Open: see `signoff/pending`. In short: the top's detailed routing (run 16), then its GDS, whole sign-off, flat timing, hand-off views and the BIST and scan shift runs on its final netlist; its hold, which the flow repairs with 8,456 buffers; surviving mutants at both levels (6 at the top and 5 in the slice, listed in run 15 with what a test would need); the IR margin of the slice is thin (0.394% against 0.4%).
 
 ## RTL freeze
 
