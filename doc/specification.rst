@@ -222,7 +222,7 @@ rst_core_n and rst_cfg_n are asynchronous inputs, each synchronized by two flip-
 
 Every flip-flop is on a scan chain, and every clock gate is the kit's integrated gate behind a wrapper, with its test enable on scan_en. The modes are func (test_mode and scan_en low) and shift (both high). Chains do not mix clocks. Chains 0 to 7 enter their slice through a plain register at the top (scan_head_q), because a scan_in port wired straight to a far slice cannot meet the top's input budget (450 ps) and the slice's (400 ps) in one cycle. Those eight registers are the only flip-flops outside the chains' scan cells, and each adds one stage to its chain.
 
-The top's clock reaches its registers and the slices in two parts. The slices' clock pins leave the net before the tree is built, and the tree builder balances the registers and clock gates with their insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 100 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency (285 ps at the slow corner) after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. A leaf that the builder reaches late over a long wire (the scan head registers at the north edge, the west end of the spine) is moved to the nearest point of the trunk that is early enough, and every early leaf gets delay cells in front of its driver. The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07); built without insertion delay, it left the gated registers 100 ps after the free ones (runs/ 10).
+The top's clock reaches its registers and the slices in two parts. The slices' clock pins leave the net before the tree is built, and the tree builder balances the registers and clock gates with their insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 100 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency (285 ps at the slow corner) after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. A leaf that the builder reaches late over a long wire (the scan head registers at the north edge, the west end of the spine) is moved to the nearest point of the trunk that is early enough, behind one buffer that the leaves on that point share, and every early leaf gets delay cells in front of its driver. Hung on the trunk directly, 71 such leaves loaded it enough to make four slices up to 87 ps late (runs/ 15). The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07); built without insertion delay, it left the gated registers 100 ps after the free ones (runs/ 10).
 
 Floorplan
 ---------
