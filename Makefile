@@ -28,14 +28,14 @@ model:
 # GDS, abstract, Liberty at three corners, netlist, SPEF and one SDC a mode, for each level.
 HANDOFF = build/handoff
 views:
-	$(MAKE) slice-eco3
-	$(MAKE) slice-views slice-sdc SLICE_VARIANT=eco3
+	$(MAKE) slice-final
+	$(MAKE) slice-views slice-sdc
 	$(MAKE) top-final
 	$(MAKE) top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/qsc_slice $(HANDOFF)/qsc_top
 	for ext in gds v spef; do \
-	    cp $(SLICE_ECO3_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_slice/qsc_slice.$$ext && \
+	    cp $(SLICE_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_slice/qsc_slice.$$ext && \
 	    cp $(TOP_RESULTS)/6_final.$$ext $(HANDOFF)/qsc_top/qsc_top.$$ext || exit 1; \
 	done
 	cp $(SLICE_VIEW_DIR)/qsc_slice.lef $(SLICE_VIEW_DIR)/qsc_slice_*.lib $(SLICE_VIEW_DIR)/qsc_slice_*.sdc $(HANDOFF)/qsc_slice/

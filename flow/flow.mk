@@ -31,7 +31,7 @@ TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_to
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
-.PHONY: slice-timing slice-cts-image slice-route slice-final slice-eco slice-eco2 slice-eco3
+.PHONY: slice-timing slice-cts-image slice-route slice-final slice-eco
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
 .PHONY: top-cts top-route top-final top-bumps top-views slice-sdc
 
@@ -78,32 +78,6 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(FLOW_REPO)/flow
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
 	$(SLICE_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(SLICE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
-
-# The second round starts from the first round's final layout (flow/slice_eco2.tcl says why).
-SLICE_ECO2_RESULTS = $(SLICE_WORK)/results/asap7/qsc_slice/eco2
-SLICE_ECO2_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco2
-slice-eco2: slice-eco
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_ECO2_RESULTS)/6_final.gds
-
-$(SLICE_ECO2_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/flow/slice_eco2.tcl
-	mkdir -p $(SLICE_ECO2_RESULTS)
-	for ext in odb sdc spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$ext $(SLICE_ECO2_RESULTS)/6_eco_start.$$ext || exit 1; done
-	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_ECO2_RESULTS)/5_route.sdc
-	$(SLICE_ECO2_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_eco2.tcl RUN_LOG_NAME_STEM=6_eco2 run
-	$(SLICE_ECO2_ORFS) do-6_final.sdc do-6_report do-gds
-
-# The third round swaps thresholds on the second round's final layout (flow/slice_eco3.tcl).
-SLICE_ECO3_RESULTS = $(SLICE_WORK)/results/asap7/qsc_slice/eco3
-SLICE_ECO3_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco3
-slice-eco3: slice-eco2
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_ECO3_RESULTS)/6_final.gds
-
-$(SLICE_ECO3_RESULTS)/6_final.gds: $(SLICE_ECO2_RESULTS)/6_final.gds $(FLOW_REPO)/flow/slice_eco3.tcl
-	mkdir -p $(SLICE_ECO3_RESULTS)
-	for ext in odb sdc spef; do cp $(SLICE_ECO2_RESULTS)/6_final.$$ext $(SLICE_ECO3_RESULTS)/6_eco_start.$$ext || exit 1; done
-	cp $(SLICE_ECO2_RESULTS)/6_final.sdc $(SLICE_ECO3_RESULTS)/5_route.sdc
-	$(SLICE_ECO3_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/slice_eco3.tcl RUN_LOG_NAME_STEM=6_eco3 run
-	$(SLICE_ECO3_ORFS) do-6_final.sdc do-6_report do-gds
 
 # The views come from the routed slice (or the stage that SLICE_VIEW_SOURCE names), each corner in a
 # session of its own, with the final layout's extracted parasitics where the stage has them.

@@ -61,6 +61,37 @@ if {[info exists ::memory_clock_pins] && [llength $::memory_clock_pins] > 0} {
         $pin connect $best
         puts "post_cts: $name/clk on [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um from its buffer"
     }
+
+    estimate_parasitics -placement
+
+    # Each memory's clock pin gets a buffer of its own beside its leaf's buffer, so that the long wire
+    # to the memory no longer slows the leaf's register clocks and the memory's edge is sharp. In the
+    # first routed slice (run 08) that wire gave 274 ps of slew at a memory clock pin and 73.4 ps at
+    # typical on the leaf's registers against the 60 ps limit; an ECO on the routed database added
+    # these buffers then (run 09). They are placed here, before repair and routing, so that the
+    # repairs after the tree and after global routing see them.
+    set dbu [$block getDbUnitsPerMicron]
+    set memory_buffers 0
+    foreach name $::memory_clock_pins {
+        set inst [$block findInst $name]
+        set net [[$inst findITerm clk] getNet]
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} {
+            error "post_cts: the clock net of $name has no driver"
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -load_pins [get_pins $name/clk] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name "memory_clock_$name" -net_name "memory_clock_net"
+        incr memory_buffers
+    }
+    puts "post_cts: $memory_buffers memory clock buffers"
+    if {$memory_buffers != [llength $::memory_clock_pins]} {
+        error "post_cts: $memory_buffers memory clock buffers for [llength $::memory_clock_pins] memories"
+    }
     estimate_parasitics -placement
     repair_clock_nets
 }
@@ -72,8 +103,31 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Flow only: scan inputs are timed for setup at 1 GHz while the test pins are free. Shift runs at
+# 10 ns, so SI setup is left out until sign-off, where the shift mode times it.
+set_false_path -setup -to [get_pins */SI]
+estimate_parasitics -placement
+
 # REPAIR
-repair_timing_helper
+# A scan input whose driver also feeds logic gets a buffer of its own before hold repair. With the
+# shared net the repair added buffers elsewhere until it reached its limit (RSZ-0060, 5,431 buffers)
+# and left u_writeback.entry_q[171]$_DFF_P_/SI at -5.9 ps (run 17). The repair after global routing
+# takes what is left if the limit stops this one.
+repair_timing_helper -setup
+set isolated 0
+foreach pin [get_pins */SI] {
+    if {[get_property $pin slack_min] >= 0} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net]] <= 2} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins $pin \
+        -buffer_name "scan_hold_$isolated" -net_name "scan_hold_net"
+    incr isolated
+}
+puts "post_cts: $isolated scan inputs on buffers of their own"
+estimate_parasitics -placement
+if {[catch {repair_timing_helper -hold} message]} {
+    puts "post_cts: hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose

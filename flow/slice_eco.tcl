@@ -1,8 +1,9 @@
 # SLICE ECO ON THE ROUTED DATABASE
 # Starts from the routed slice with its extracted parasitics at both corners, mends slew,
-# clock-net slew and the last setup misses, legalises, and routes again only the nets whose pins
-# moved or changed. The result is 6_1_fill of the ECO variant, which the flow's final report and GDS
-# steps then take as usual.
+# clock-net slew and the last setup and hold misses, legalises, and routes again only the nets whose
+# pins moved or changed. The memory clock buffers that its first use added (run 09) now come from the
+# tree step (post_cts.tcl). The result is 6_1_fill of the ECO variant, which the flow's final report
+# and GDS steps then take as usual.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -27,30 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
-# Each memory's clock pin, hung on a register leaf after the tree, gets a buffer of its own beside the
-# leaf's buffer: the long wire to the memory then no longer slows the leaf's register clocks (73 ps
-# at typical against 60 in the first sign-off run), and the memory's clock edge is sharp.
 remove_fillers
 global_route -start_incremental
-set memory_buffers 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} continue
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} continue
-    lassign [$driver getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -load_pins [get_pins [$inst getName]/clk] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name "memory_clock_[$inst getName]" -net_name "memory_clock_net"
-    incr memory_buffers
-}
-puts "slice_eco: $memory_buffers memory clock buffers"
 
 # Slew first, then clock nets, then setup by sizing and threshold alone, so that no path gains a
 # buffer that hold would then have to pay for. Hold is mended last, within a small margin.

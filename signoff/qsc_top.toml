@@ -14,7 +14,7 @@ model = ["model/fakeram_256x64.sv"]
 [[macro]]
 name = "qsc_slice"
 lef = "build/flow/qsc_slice/views_6_final/qsc_slice.lef"
-gds = "build/flow/qsc_slice/results/asap7/qsc_slice/eco3/6_final.gds"
+gds = "build/flow/qsc_slice/results/asap7/qsc_slice/base/6_final.gds"
 lib = { slow = "build/flow/qsc_slice/views_6_final/qsc_slice_slow.lib", fast = "build/flow/qsc_slice/views_6_final/qsc_slice_fast.lib", typical = "build/flow/qsc_slice/views_6_final/qsc_slice_typical.lib" }
 
 [[mode]]

@@ -26,8 +26,8 @@ export ADDITIONAL_LIBS = $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_typical.lib
-# The slice's layout is the one after its third ECO round.
-export ADDITIONAL_GDS = $(REPO_DIR)/build/flow/qsc_slice/results/asap7/qsc_slice/eco3/6_final.gds
+# The slice's routed layout.
+export ADDITIONAL_GDS = $(REPO_DIR)/build/flow/qsc_slice/results/asap7/qsc_slice/base/6_final.gds
 
 # FLOORPLAN
 export TOP_CHANNEL = 8.64
