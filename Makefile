@@ -28,6 +28,8 @@ model:
 # GDS, abstract, Liberty at three corners, netlist, SPEF and one SDC a mode, for each level.
 HANDOFF = build/handoff
 views:
+	$(MAKE) slice-cts
+	$(MAKE) slice-views SLICE_VIEW_SOURCE=4_cts
 	$(MAKE) slice-final
 	$(MAKE) slice-views slice-sdc
 	$(MAKE) top-final

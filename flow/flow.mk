@@ -23,10 +23,12 @@ ORFS_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must point at the OpenROAD-flow-
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) \
     FLOW_VARIANT=$(SLICE_VARIANT) $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
-# The top's detailed routing takes about 5 CPU hours a pass (run 15), so a top run takes 14 of the 15
-# cores. Detailed routing repeats exactly only at a fixed count.
-TOP_CORES = 14
-TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$(TOP_WORK) \
+# The top runs on 7 threads up to global routing, beside the slice's own run, and its detailed routing
+# takes 14, since it needs about 5 CPU hours a pass (run 15). Each stage repeats exactly only at its
+# own fixed count.
+TOP_CORES = 7
+TOP_ROUTE_CORES = 14
+TOP_ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) DONT_USE_CELLS='$(FLOW_DONT_USE)' DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=$(TOP_VARIANT) $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') SLICE_VARIANT=$(SLICE_VARIANT) \
     $(if $(SLICE_VIEWS),SLICE_VIEWS=$(SLICE_VIEWS))
 
@@ -126,41 +128,42 @@ slice-cts-image:
 # The top needs the slice abstract and its slow and fast views (qsc_slice.lef, qsc_slice_slow.lib,
 # qsc_slice_fast.lib), from the slice results of SLICE_VARIANT or from the folder SLICE_VIEWS.
 top-synth:
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) synth
 
 $(TOP_OUTLINE):
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-synth
 	mkdir -p $(dir $@)
-	$(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_outline.tcl RUN_LOG_NAME_STEM=1_3_outline run
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) RUN_SCRIPT=$(FLOW_REPO)/flow/top_outline.tcl RUN_LOG_NAME_STEM=1_3_outline run
 
 top-outline:
 	rm -f $(TOP_OUTLINE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_OUTLINE)
 
 top-floorplan: top-synth $(TOP_OUTLINE)
-	$(TOP_ORFS) floorplan
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) floorplan
 
 top-place: top-floorplan
-	$(TOP_ORFS) place
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) place
 
 top-cts: top-place
-	$(TOP_ORFS) cts
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) cts
 
 top-route: top-cts
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES) grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 top-final: top-route
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) finish
 
 TOP_VIEW_DIR = $(TOP_WORK)/views_6_final
 top-views: top-final
 	for corner in slow fast typical; do \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
-	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_CORES) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	for mode in func shift; do \
 	    VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
-	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_CORES) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode run || exit 1; \
 	done
 
 # The bump source points of the top's sign-off configuration, from the M9 straps of the final layout.
@@ -180,7 +183,7 @@ TOP_TIMING_CORNER ?= slow
 TOP_TIMING_MODE ?= func
 top-timing:
 	TIMING_CORNER=$(TOP_TIMING_CORNER) TIMING_SOURCE=$(TOP_TIMING_SOURCE) SIGNOFF_MODE=$(TOP_TIMING_MODE) \
-	    $(TOP_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl \
+	    $(TOP_ORFS) NUM_CORES=$(TOP_CORES) RUN_SCRIPT=$(FLOW_REPO)/flow/stage_timing.tcl \
 	    RUN_LOG_NAME_STEM=$(TOP_TIMING_SOURCE)_timing_$(TOP_TIMING_MODE)_$(TOP_TIMING_CORNER) run
 
 top-image:

@@ -17,9 +17,12 @@ export SYNTH_CANONICALIZE_TCL := $(call mirror,$(FLOW_DIR)/instance_lists.tcl,$(
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # The slices are one hardened block. Its abstract and per-corner views come from the slice run, and
-# the Liberty view also makes synthesis treat qsc_slice as a black box.
+# the Liberty view also makes synthesis treat qsc_slice as a black box. The top's flow takes the views
+# of the slice's tree stage, so that it can start while the slice routes (about an hour and a half);
+# sign-off and the hand-off take the routed slice's views. The top's trunk is balanced to
+# SLICE_INSERTION_PS below, not to the views' latency.
 SLICE_VARIANT ?= base
-SLICE_VIEWS ?= $(REPO_DIR)/build/flow/qsc_slice/views_6_final
+SLICE_VIEWS ?= $(REPO_DIR)/build/flow/qsc_slice/views_4_cts
 MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(SLICE_VIEWS)/qsc_slice.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIB) $(SLICE_VIEWS)/qsc_slice_slow.lib

@@ -51,8 +51,9 @@ Outside CI:
 
 | Target | What it does |
 | --- | --- |
-| `make slice-final`, `make slice-eco3` | the slice to GDS, then three ECO rounds on the routed database (variants `eco`, `eco2`, `eco3`; runs 09 and 13) |
-| `make top-final` | the top to GDS, on the slice views in `build/flow/qsc_slice/views_6_final` |
+| `make slice-final` | the slice to GDS (variant `base`) |
+| `make slice-eco` | an ECO on the routed slice (variant `eco`): slew, clock nets, setup and hold, then only the touched nets routed again |
+| `make top-final` | the top to GDS, on the slice views of its tree stage (`make slice-views SLICE_VIEW_SOURCE=4_cts`), 7 threads up to global routing and 14 for detailed routing |
 | `make views` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a mode) |
 | `make signoff` | `make views`, then `tests/signoff.sh`: `signoff` on both levels, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, floorplan and Vt checks |
 | `make model` | the protocol models |
