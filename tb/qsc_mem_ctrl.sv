@@ -171,9 +171,12 @@ module qsc_mem_ctrl (
       fills_queued = answers.size() + inject_queue.size();
 
       // MESSAGE CREDITS
-      if (since_release > first_credit_delay && !credit_withhold && credits_out < link_capacity) begin
+      if (since_release > first_credit_delay && !credit_withhold && credits_out < link_capacity
+          && credit_allowance != 0) begin
         req_credit <= 1'b1;
         credits_out++;
+        if (credit_allowance > 0)
+          credit_allowance--;
       end else begin
         req_credit <= 1'b0;
       end

@@ -304,6 +304,14 @@ module qsc_tb;
     return w;
   endfunction
 
+  function automatic int writebacks_of_slice(int slice, int from);
+    int n = 0;
+    for (int i = from; i < link_log.size(); i++)
+      if (link_log[i].kind == MSG_WRITEBACK && qid_slice(link_log[i].qid) == slice)
+        n++;
+    return n;
+  endfunction
+
   function automatic int fill_request_count(bit [16:0] qid, int from);
     int n = 0;
     for (int i = from; i < link_log.size(); i++)
@@ -457,7 +465,8 @@ module qsc_tb;
     tx_flush();
     sb.cache_reset(1'b1);
     link_log.delete();
-    credit_withhold = 1'b0;
+    credit_withhold  = 1'b0;
+    credit_allowance = -1;
     wait_cycles(hold > 8 ? hold - 8 : 1);
     release_core(skew);
   endtask
@@ -913,6 +922,7 @@ module qsc_tb;
 
     rank_victims();
     writeback_churn();
+    drain_races();
   endtask
 
   // VICTIM BY RANK IN EVERY WAY OF EVERY SLICE
@@ -965,6 +975,80 @@ module qsc_tb;
       end
       drain();
     end
+    link_capacity = capacity;
+    fill_latency  = 20;
+  endtask
+
+  // PUSH AGAINST A DRAIN
+  // Queues A and B of one set take turns in way 1: each miss is filled from the other's unsent
+  // write-back entry and pushes the other back, so A's entry stays at the head of the buffer. Six
+  // fill requests hold the slice's link path full and X waits for its fill in way 0, so nothing
+  // drains until two credits let X's request and then A's entry leave. A release 9 cycles after
+  // the first turn is sent lands that drain on a push of A, and one 19 cycles after on a push of
+  // B, whose entry waits behind A's; both follow from the slice's fixed latencies and were found by
+  // tracing the turns. With turn_buffer set, X is written too, so the buffer turns by one more entry.
+  task automatic drain_race(int slice, int set, int release_after, bit turn_buffer);
+    bit [16:0] a = qid_make(slice, set % 2, set, 0);
+    bit [16:0] b = qid_make(slice, set % 2, set, 1);
+    bit [16:0] q;
+
+    // ways 0 to 3: A at rank 1, B at 2, two queues held at 6
+    send(0, a, OP_ENQUEUE);
+    repeat (2) send(0, b, OP_ENQUEUE);
+    for (int t = 2; t < 4; t++)
+      repeat (6) send(0, qid_make(slice, set % 2, set, t), OP_ENQUEUE);
+    drain(2000);
+
+    // link path full, X waiting
+    credit_withhold = 1'b1;
+    wait_cycles(4);
+    for (int i = credits_out; i > 0; i--)
+      send(3, fresh_qid((slice + 4) % 8), OP_READ);
+    wait_cycles(40);
+    for (int i = 0; i < 6; i++)
+      send(1, fresh_qid(slice), OP_READ);
+    wait_cycles(30);
+    send(2, qid_make(slice, set % 2, set, 4), OP_READ);
+    wait_cycles(20);
+
+    // turns, with two credits on the way
+    fork
+      begin
+        wait_cycles(release_after);
+        credit_allowance = 2;
+        credit_withhold  = 1'b0;
+      end
+    join_none
+    for (int k = 0; k < 8; k++)
+      send(0, (k % 2 == 0) ? a : b, OP_ENQUEUE, 1 + pick(20));
+    wait_cycles(120);
+    credit_allowance = -1;
+    drain(2000);
+
+    // Four new queues take every way at once, so A and B leave the cache and
+    // the controller must end up with their last words.
+    if (turn_buffer)
+      send(3, qid_make(slice, set % 2, set, 4), OP_ENQUEUE);
+    for (int t = 8; t < 12; t++)
+      send(3, qid_make(slice, set % 2, set, t), OP_READ);
+    drain(2000);
+    for (int t = 0; t < 2; t++) begin
+      q = qid_make(slice, set % 2, set, t);
+      if (memory_word(q) != sb.word_of(q))
+        fail($sformatf("push against a drain, release after %0d: controller holds %s for %05h, expected %s",
+                       release_after, word_text(memory_word(q)), q, word_text(sb.word_of(q))));
+    end
+  endtask
+
+  // Each pair of rounds, one of each kind, turns the buffer by an odd number of entries, so 32
+  // rounds meet pushes against drains at every one of the sixteen entries.
+  task automatic drain_races();
+    int capacity = link_capacity;
+    fill_latency  = 4;
+    link_capacity = 2;
+    for (int slice = 0; slice < 8; slice += 7)
+      for (int r = 0; r < 32; r++)
+        drain_race(slice, 144 + r, (r % 2) ? 19 : 9, r % 2);
     link_capacity = capacity;
     fill_latency  = 20;
   endtask
@@ -1097,6 +1181,66 @@ module qsc_tb;
     check_counters("after a core reset");
   endtask
 
+  // WAITING OWNER IN A REUSED SLOT
+  // A waiting owner parks in the lowest free slot and takes the lowest free miss entry, so in
+  // the runs above it always sits right behind the owners of its set. Here the four owners of set T
+  // leave first, the second update of T's late queue P takes slot 0 while P's entry stays open,
+  // and set S then fills entries 0 to 3 around them. Once P is answered, S's fifth queue E waits
+  // for a way in slot 0 and entry 4, and must still be answered after S's fills.
+  task automatic waiting_owner_moved();
+    bit [16:0] p [8];
+    bit [16:0] e [8];
+    int        requested;
+
+    for (int s = 0; s < 8; s++) begin
+      p[s] = qid_make(s, 0, 144, 4);
+      e[s] = qid_make(s, 1, 145, 4);
+    end
+
+    // set T full, P waiting for a way
+    fill_latency = 40;
+    for (int s = 0; s < 8; s++) begin
+      for (int t = 0; t < 4; t++)
+        send(s % 4, qid_make(s, 0, 144, t), OP_READ);
+      send(s % 4, p[s], OP_READ);
+    end
+    do begin
+      wait_cycles(1);
+      requested = 0;
+      for (int s = 0; s < 8; s++)
+        for (int t = 0; t < 4; t++)
+          requested += fill_request_count(qid_make(s, 0, 144, t), 0) != 0;
+    end while (requested < 32);
+
+    // P's fill is late; its second update parks once T's owners are gone
+    fill_latency = 300;
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 4; t++)
+        wait_owner_answered(qid_make(s, 0, 144, t));
+    for (int s = 0; s < 8; s++)
+      send(s % 4, p[s], OP_ENQUEUE);
+    wait_cycles(20);
+
+    // set S fills entries 0 to 3, and its fills come after P's
+    fill_latency = 400;
+    for (int s = 0; s < 8; s++)
+      for (int t = 0; t < 4; t++)
+        send(s % 4, qid_make(s, 1, 145, t), OP_READ);
+    for (int s = 0; s < 8; s++)
+      wait_owner_answered(p[s]);
+    for (int s = 0; s < 8; s++)
+      send(s % 4, e[s], OP_ENQUEUE);
+    drain();
+    fill_latency = 8;
+  endtask
+
+  task automatic wait_owner_answered(bit [16:0] qid);
+    bit idle;
+    wait_queue_idle(qid, 1000, idle);
+    if (!idle)
+      fail($sformatf("waiting owner: queue %05h still open after 1000 cycles", qid));
+  endtask
+
   // ORDERING
   task automatic test_ordering();
     bit [16:0] q, r, z;
@@ -1161,6 +1305,8 @@ module qsc_tb;
       end
       drain();
     end
+
+    waiting_owner_moved();
 
     // CASE B: PARKED UPDATES KEEP THEIR RESOURCES
     for (int t = 0; t < 6; t++)
@@ -1261,6 +1407,62 @@ module qsc_tb;
                        taken[s], taken[0]));
   endtask
 
+  // Every slice has sixteen write-back entries. With the link stalled, a new queue in each of six
+  // sets fills the link path with its fill request and pushes a dirty victim A. A then comes back
+  // from its unsent entry and pushes B, and B pushes C, so eighteen victims ask for sixteen entries.
+  // Each slice must take the same number of these requests before its port stops, and send sixteen
+  // write-backs once the link runs again.
+  task automatic writeback_audit();
+    int taken [8];
+    int mark;
+    for (int s = 0; s < 8; s++) begin
+      longint unsigned taken_before;
+
+      // ways 0 to 3 of each set: A, B and C at rank 1, D at rank 2
+      for (int j = 0; j < 6; j++) begin
+        send(0, qid_make(s, j % 2, 160 + j, 0), OP_ENQUEUE);
+        send(0, qid_make(s, j % 2, 160 + j, 1), OP_ENQUEUE);
+        send(0, qid_make(s, j % 2, 160 + j, 2), OP_ENQUEUE);
+        repeat (2) send(0, qid_make(s, j % 2, 160 + j, 3), OP_ENQUEUE);
+      end
+      drain();
+
+      credit_withhold = 1'b1;
+      wait_cycles(4);
+      for (int i = credits_out; i > 0; i--)
+        send(1 + i % 3, fresh_qid((s + 4) % 8), OP_READ);
+      wait_cycles(100);
+      if (credits_out != 0 || sb.open_count() != 0)
+        fail($sformatf("bench: link credits not used up (%0d left, %0d open)", credits_out, sb.open_count()));
+
+      // six fill requests back to back, so no victim drains between them
+      for (int j = 0; j < 6; j++)
+        send(1, qid_make(s, j % 2, 160 + j, 4), OP_READ);
+      wait_cycles(40);
+
+      taken_before = accepted_total[0];
+      for (int j = 0; j < 6; j++) begin
+        repeat (4) send(0, qid_make(s, j % 2, 160 + j, 0), OP_ENQUEUE);
+        repeat (4) send(0, qid_make(s, j % 2, 160 + j, 1), OP_ENQUEUE);
+      end
+      wait_cycles(300);
+      taken[s] = int'(accepted_total[0] - taken_before);
+      tx_flush();
+      mark = link_log.size();
+      credit_withhold = 1'b0;
+      drain();
+      if (writebacks_of_slice(s, mark) != 16)
+        fail($sformatf("write-back entries: slice %0d held %0d write-backs when its port stopped, expected 16", s,
+                       writebacks_of_slice(s, mark)));
+    end
+    note($sformatf("write-back entries, link stalled: %0d %0d %0d %0d %0d %0d %0d %0d requests taken by slice",
+                   taken[0], taken[1], taken[2], taken[3], taken[4], taken[5], taken[6], taken[7]));
+    foreach (taken[s])
+      if (taken[s] != taken[0] || taken[s] >= 48)
+        fail($sformatf("write-back entries: slice %0d took %0d requests with the link stalled, slice 0 took %0d", s,
+                       taken[s], taken[0]));
+  endtask
+
   task automatic push_churn(int steps);
     for (int j = 0; j < steps; j++)
       for (int p = 0; p < 4; p++)
@@ -1307,6 +1509,7 @@ module qsc_tb;
     end
 
     miss_entry_audit();
+    writeback_audit();
 
     // PARKING SLOTS FULL
     // With the link stalled, eight new queues of slice 7 take every miss

@@ -49,6 +49,7 @@ package qsc_tb_pkg;
   bit  fill_reorder       = 1'b0;  // fills of different queues may overtake each other
   int  link_capacity      = 8;     // message credits the controller keeps out
   bit  credit_withhold    = 1'b0;
+  int  credit_allowance   = -1;    // message credits still to grant, -1 for no limit
   int  first_credit_delay = 16;
 
   // controller observations
