@@ -34,6 +34,27 @@ proc leaf_mean_arrival {clock} {
     return [expr {$sum / $count}]
 }
 
+# A buffer below a clock gate must stay below it: hung on the trunk, its registers would lose their
+# enable. In run 18, 41 leaves below the gates of queue entries in the link unit and the return path
+# moved so, and sign-off's equivalence check found 410 registers whose next state no longer matched
+# the synthesized netlist.
+proc behind_clock_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set input "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^ICG} [$master getName]]} { return 1 }
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin isInputSignal]} { set input [$pin getNet] }
+            }
+        }
+        if {$input eq "NULL"} { return 0 }
+        set net $input
+    }
+    return 1
+}
+
 proc leaf_driver_input {block name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -78,6 +99,10 @@ dict for {name arrivals} [leaf_nets clk_core] {
     set input [leaf_driver_input $block $name]
     if {$input eq "NULL"} {
         puts "top_clock_leaves: leaf $name is [format %.1f $late] ps late and has no buffer or gate to move"
+        continue
+    }
+    if {[regexp {^BUF} [[[$input getInst] getMaster] getName]] && [behind_clock_gate [$input getNet]]} {
+        puts "top_clock_leaves: leaf $name is [format %.1f $late] ps late and lies below a clock gate, so it stays"
         continue
     }
     set inst [$input getInst]
