@@ -35,7 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) DONT_USE_CELLS='$(FLOW_D
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
 .PHONY: slice-timing slice-cts-image slice-route slice-final slice-eco
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
-.PHONY: top-cts top-route top-final top-bumps top-views slice-sdc
+.PHONY: top-cts top-route top-final top-eco top-bumps top-views slice-sdc
 
 # SLICE
 slice-synth:
@@ -154,6 +154,21 @@ top-route: top-cts
 
 top-final: top-route
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) finish
+
+# ECO on the routed top, as the variant eco, timed with the routed slice's views: the routed database,
+# its SDC and SPEF are copied in, flow/top_eco.tcl writes 6_1_fill, and the flow's final report and
+# GDS steps follow.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco
+TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco SLICE_VIEWS=$(SLICE_WORK)/views_6_final
+top-eco: top-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(FLOW_REPO)/flow/top_eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 TOP_VIEW_DIR = $(TOP_WORK)/views_6_final
 top-views: top-final
