@@ -216,8 +216,41 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - not reached
      - 40,277 standard cells, 8,456 of them hold buffers
      - 85% with the slices
+   * - 17 slice rebuilt from a clean checkout (tree step isolates scan inputs, memory clock buffers)
+     - 7800bcf
+     - qsc_slice
+     - GDS, sign-off (FAIL: slack, ir, record)
+     - -17.1 (sign-off, SS)
+     - -60.0 (flow)
+     - +5.4 (sign-off, FF)
+     - 0 (20.6% used)
+     - 0 router violations, DRC passes
+     - 32,630 standard cells after global route
+     - 60% of the core
+   * - 18 top routed on the slice's tree-stage views
+     - 8780e14
+     - qsc_top
+     - GDS, sign-off (FAIL: slack, electrical, equiv, structure and more, see record)
+     - -111.4 (sign-off, SS)
+     - -319.1 (flow)
+     - -28.0 (sign-off, SS); -25.1 (FF)
+     - 0 (13.2% used)
+     - 0 router violations
+     - 40,244 standard cells after global route
+     - 85% with the slices
+   * - 19 bench against the surviving mutants
+     - 90a282f
+     - both
+     - bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -235,3 +268,6 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _14_top_route.rst: 14_top_route.rst
 .. _15_top_spread_spine.rst: 15_top_spread_spine.rst
 .. _16_top_tap_buffers.rst: 16_top_tap_buffers.rst
+.. _17_slice_rebuild.rst: 17_slice_rebuild.rst
+.. _18_top_route.rst: 18_top_route.rst
+.. _19_bench_survivors.rst: 19_bench_survivors.rst
