@@ -2,34 +2,36 @@
 
 Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 64-bit state words (head, tail, packet and byte counts, parity) of the 16K most active of 128K egress queues, takes read, enqueue and dequeue updates on four valid/ready ports at up to four a cycle, and fills and writes back lines over a 96-bit credit link to the queue-state memory controller. It is built in ASAP7 at 1.0 GHz as one top level, `qsc_top`, with eight copies of one hardened slice, `qsc_slice`, and 80 `fakeram_256x64` macros.
 
-<img src="runs/img/qsc_slice_route.png" width="120" alt="routed qsc_slice"> <img src="runs/img/qsc_top_grt.png" width="240" alt="qsc_top after global routing">
+<img src="runs/img/qsc_slice_route_17.png" width="120" alt="routed qsc_slice"> <img src="runs/img/qsc_top_route_18.png" width="240" alt="routed qsc_top">
 
-The routed slice (run 08) and the top after global routing (run 14).
+The routed slice (run 17) and the routed top (run 18).
 
 ## Status
 
-The slice is signed off: `signoff run signoff/qsc_slice.toml` says SIGNOFF PASS on its layout after three ECO rounds on the routed database (run 13, commit 850d477, figures in `runs/signoff.csv`). The top is not signed off and has no GDS yet. Run 15 (commit ea6392e) placed it at a density of 0.40 with half of M2 held back in global routing, after run 14's router left 16,071 violations after its first pass. That cost 170 ps of setup after global routing and cut the first pass only to 15,167, so the density is back at 0.60 (commit 76f7c91). Run 15 also showed that late clock leaves hung directly on the slices' trunk made four slices up to 87 ps late, and tap buffers now hold all eight within 15 ps of their target (commit 928974b). Run 16 (76f7c91) took both: after global routing the flow reads setup +1.1 ps and hold +5.0 ps, without overflow. Its detailed routing, on 14 threads, was running when this was written, so the top has no sign-off run of its layout, no flat timing and no hand-off views. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+Neither level is signed off at the last commit. The slice was signed off at commit 850d477 (run 13) on a layout that the committed scripts no longer build: its database came from the tree of commit 2672482 and three ECO rounds on named cells. Built again from a clean checkout (run 17), the slice stopped in its tree step on a hold repair that reached its buffer limit. The tree step now gives scan inputs that share a net buffers of their own and places the memory clock buffers itself (commit 7800bcf). That slice routes with 0 violations in 67 minutes and passes 25 sign-off checks, but misses setup by 17.1 ps and IR drop with 0.430% against its 0.4%. The ECO for both (`make slice-eco`) was running at the stop.
+
+The top was routed for the first time (run 18, commit 8780e14), on the views of the slice's tree stage so that it could start while the slice routed: 0 router violations after 68 minutes of detailed routing, GDS with the slices merged, scan shift through all 9 chains, and a whole sign-off run. That run fails on setup (-111.4 ps on long wires of the link unit's gather), on hold (-28.0 ps on slice outputs, which the flow saw through the slower tree-stage views), on slew and on equivalence: the clock leaf balance had hung 41 leaves that lie below clock gates on the slices' trunk. The leaf balance is fixed (commit 2b58bb6), and the top was being rebuilt from its tree at the stop. `make top-eco` is written for the setup, slew and hold misses and has not finished a run. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 13, 850d477 |
-| hit latency at most 12 cycles | 10 cycles | 13, 850d477 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +8.3 ps (sign-off, extracted) | 13, 850d477 |
-| clk_core 1.0 GHz at SS with OCV, top | +1.1 ps after global routing (flow, both corners in one session); not routed | 16, 76f7c91 |
-| hold at FF | slice +1.1 ps (sign-off); top: +5.0 ps after global routing (flow, both corners in one session), not measured on a routed top | 13; 16 |
+| hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 17, 7800bcf |
+| hit latency at most 12 cycles | 10 cycles | 17, 7800bcf |
+| clk_core 1.0 GHz at SS with OCV, slice | setup -17.1 ps (sign-off, extracted); +8.3 ps on the layout of run 13, which is no longer rebuilt | 17, 7800bcf; 13, 850d477 |
+| clk_core 1.0 GHz at SS with OCV, top | setup -111.4 ps (sign-off, extracted) | 18, 8780e14 |
+| hold at FF | slice +5.4 ps (sign-off); top -25.1 ps at FF and -28.0 ps at SS (sign-off) | 17; 18 |
 | SLVT at most 25% of cells | 7.1% (slice, placement) | 02, 56f4824 |
-| slice at 56% utilization, rectangular | 59.4% routed, core 90.288 x 216.0 um (19,502 um2), die 94.608 x 220.32 um (20,844 um2) | 13, 850d477 |
-| slice cells about 26,000 | 21,373 logic cells, 32,476 placed with taps and buffers | 13, 850d477 |
-| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um (207,433 um2); 85% with the slices | 14, 850d477 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.394% at 67.6 mW; top not run | 13, 850d477 |
-| routing, DRC, LVS | slice: 0 router violations, 0 DRC, LVS passes; top: global route without overflow (run 16); at density 0.40, 15,167 violations after the router's first pass and 2,027 after its second (run 15); detailed routing not ended | 13; 15, 16 |
-| line and branch coverage 90% | 100% of lines and branches at both levels | 13 (slice); 15, ea6392e (top) |
-| scan shift through every chain | slice round-3 netlist: 2 of 2 chains; top final logic (global-route netlist): 9 of 9 chains | 13, 14 |
-| BIST on final netlists | slice: the bench's test=bist run, like its other eleven, passes on the synthesized and the round-3 netlist (sign-off gatesim, 24 of 24); top: passes on the synthesized netlist (12 of 12), not run on a final netlist | 13; 14 |
+| slice at 56% utilization, rectangular | 60% after global routing, core 90.288 x 216.0 um (19,502 um2), die 94.608 x 220.32 um (20,844 um2) | 17, 7800bcf |
+| slice cells about 26,000 | 32,630 standard cells after global routing, 6,073 of them hold buffers and 1,754 scan-input buffers | 17, 7800bcf |
+| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um (207,433 um2); 85% with the slices | 18, 8780e14 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.430% at 67.6 mW; top TOP_IR | 17; 18 |
+| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, TOP_DRC, LVS passes | 17; 18 |
+| line and branch coverage 90% | 100% of lines and branches at both levels | 19, 90a282f |
+| scan shift through every chain | slice: 2 of 2 chains; top: 9 of 9 chains, on the final netlists | 17; 18 |
+| BIST on final netlists | slice: the bench's test=bist run, like its other runs, passes on the synthesized and the routed netlist (sign-off gatesim, 24 of 24); top: all 12 runs pass on the synthesized netlist; on the routed netlist of run 18, 11 fail, test=bist among them, from the registers that lost their clock gate | 17; 18 |
 
-Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 90%, slice 86.7%, run 15); the four-state run; the scan shift simulation; the slice from floorplan through three ECO rounds to GDS, sign-off and hand-off views; the top's floorplan, grid up to M9 with bump source points, scan chains with head registers, and balanced clock tree.
+Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 90% of all and 95% of control, slice 93.3% and 95%, run 19); the four-state run; the scan shift simulation; the floorplans of both levels; the slice from synthesis to a routed, clean GDS; the top's grid up to M9 with bump source points, scan chains with head registers, balanced trunk and its detailed routing.
 
-Open: see `signoff/pending`. In short: the top's detailed routing (run 16), then its GDS, whole sign-off, flat timing, hand-off views and the BIST and scan shift runs on its final netlist; its hold, which the flow repairs with 8,456 buffers; surviving mutants at both levels (6 at the top and 5 in the slice, listed in run 15 with what a test would need); the IR margin of the slice is thin (0.394% against 0.4%).
+Open: see `signoff/pending`. In short: the slice's setup and IR misses (its ECO); the top's rebuild from its tree after the equivalence fault, then its ECO for setup, slew and the hold misses on slice outputs, a whole sign-off run, flat timing, hand-off views and the top's gate-level BIST run on a correct layout; the remaining bench survivors (run 19); the number of hold buffers at both levels.
 
 ## RTL freeze
 
@@ -45,15 +47,16 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. The last clean-clone run, of commit 850d477 with an empty HOME, passed (7 passed, 0 failed) in 53 minutes at low priority beside the top's routing; on an idle machine the previous one took 27 minutes.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. A clean-clone run of commit aae3761 with an empty HOME passed six of its seven steps in 18 minutes. Its function step failed at once because a process left from an aborted first attempt had written into that step's output folder; run again alone in the same clone, it passed at both levels in 31 minutes.
 
 Outside CI:
 
 | Target | What it does |
 | --- | --- |
 | `make slice-final` | the slice to GDS (variant `base`) |
-| `make slice-eco` | an ECO on the routed slice (variant `eco`): slew, clock nets, setup and hold, then only the touched nets routed again |
+| `make slice-eco` | an ECO on the routed slice (variant `eco`): memory clock buffers moved towards their memories, setup and hold by sizing and threshold, then only the touched nets and their neighbours' routed again |
 | `make top-final` | the top to GDS, on the slice views of its tree stage (`make slice-views SLICE_VIEW_SOURCE=4_cts`), 7 threads up to global routing and 14 for detailed routing |
+| `make top-eco` | an ECO on the routed top (variant `eco`), timed with the routed slice's views: slew, setup and hold, then only the touched nets routed again |
 | `make views` | both levels to GDS and the hand-off views in `build/handoff/` (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a mode) |
 | `make signoff` | `make views`, then `tests/signoff.sh`: `signoff` on both levels, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, floorplan and Vt checks |
 | `make model` | the protocol models |
