@@ -56,8 +56,39 @@ Sign-off
 - equiv: 410 of 6,973 registers differ from the synthesized netlist (u_link_unit.g_slice[2].u_queue.g_entry[0].data[0] and more). The leaf balance had hung 41 leaves that lie below clock gates on the slices' trunk, so those registers lost their enable. top_clock_leaves.tcl now leaves such leaves in place (commit 2b58bb6), and the top was started again from its tree.
 - structure: the [[allow]] entry for an unread test_mode matches no finding.
 
-The rest of the run is in the README's table and in ``signoff/pending``.
+- gatesim: on the routed netlist 11 of the 12 bench runs fail (test=bist among them, and test=workload: a second fill request for a queue before its fill), where all 12 pass on the synthesized netlist. The registers that lost their gate take data they should hold.
+- power and ir: not run, because the workload fails on the routed netlist.
+- levels: the slice's own run (run 17) does not say PASS.
+- record: runs/signoff.csv has no row for the top yet.
+
+DRC, LVS, routing, grid, placement, crossings, clocks, constraints, corners, bench, coverage and mutants pass, 21 checks in all.
+
+Flat timing
+-----------
+
+``make flat-timing`` in both modes at both corners, on both levels' sign-off netlists and parasitics (this run's top, run 17's slice), each corner in an sta session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS / TNS (ps)
+     - Hold WNS / TNS (ps)
+   * - func, slow
+     - -111.5 / -940.1
+     - -55.4 / -10,579.7
+   * - func, fast
+     - +122.1 / 0
+     - -41.4 / -16,375.9
+   * - shift, slow
+     - +684.9 / 0
+     - -55.4 / -1,921.4
+   * - shift, fast
+     - +776.0 / 0
+     - -41.4 / -4,898.6
+
+The worst hold path runs from u_slice_0/u_pipeline.rsp_port[0] to u_return_path.g_slice[0].middle_data[38], the same class of path as sign-off's -28.0 ps at the top, and worse by the slice's own clock and wire. Every run fails, on these misses and on 3,169 drivers without parasitics: 3,146 outputs of the tree builder's dummy loads (clkload), which drive no net, 16 cfg_* input ports, and the 6 clock gates whose leaves had all moved to the trunk. The script counts a driver without load as unannotated; that is a weakness of the script, listed here and not yet mended.
 
 Scan shift on the final netlists (tests/scan_shift): slice 2 of 2 chains, top 9 of 9 chains (46,133 scan flops and 8 head registers). Shift mode forces the gates open, so this run does not see the equivalence fault.
 
-Not done in this run: the top ECO (``make top-eco``, written for the hold and setup misses above) was started and stopped once the equivalence fault was found, since the layout has to be rebuilt from the tree. Flat timing and hand-off views were not run on this layout.
+Not done in this run: the top ECO (``make top-eco``, written for the hold and setup misses above) was started and stopped once the equivalence fault was found, since the layout has to be rebuilt from the tree. The hand-off views were not written for this layout.

@@ -49,7 +49,7 @@ source [file dirname [info script]]/../constraints/qsc_top.sdc
 # REPORTS
 # A missing parasitic or a negative slack fails the run. Unconstrained endpoints are listed in the report.
 set report $::env(FLAT_REPORT)
-report_parasitic_annotation > $report.annotation
+report_parasitic_annotation -report_unannotated > $report.annotation
 set annotation [read [set channel [open $report.annotation]]]
 close $channel
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
