@@ -250,7 +250,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 
      - 
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_.
+   * - 20 top tree rebuilt with gated leaves in place
+     - 2b58bb6
+     - qsc_top
+     - global route
+     - -6.2 (flow, global route)
+     - -6.8
+     - within 5 ps margin (flow)
+     - 0 (13.1% used)
+     - not reached
+     - 39,168 standard cells, 7,597 of them hold buffers
+     - 85% with the slices
+
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -271,3 +283,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _17_slice_rebuild.rst: 17_slice_rebuild.rst
 .. _18_top_route.rst: 18_top_route.rst
 .. _19_bench_survivors.rst: 19_bench_survivors.rst
+.. _20_top_tree_gated_leaves.rst: 20_top_tree_gated_leaves.rst

@@ -10,7 +10,7 @@ The routed slice (run 17) and the routed top (run 18).
 
 Neither level is signed off at the last commit. The slice was signed off at commit 850d477 (run 13) on a layout that the committed scripts no longer build: its database came from the tree of commit 2672482 and three ECO rounds on named cells. Built again from a clean checkout (run 17), the slice stopped in its tree step on a hold repair that reached its buffer limit. The tree step now gives scan inputs that share a net buffers of their own and places the memory clock buffers itself (commit 7800bcf). That slice routes with 0 violations in 67 minutes and passes 25 sign-off checks, but misses setup by 17.1 ps and IR drop with 0.430% against its 0.4%. The ECO for both (`make slice-eco`) was running at the stop.
 
-The top was routed for the first time (run 18, commit 8780e14), on the views of the slice's tree stage so that it could start while the slice routed: 0 router violations after 68 minutes of detailed routing, GDS with the slices merged, scan shift through all 9 chains, and a whole sign-off run in which DRC and LVS pass. That run fails on setup (-111.4 ps on long wires of the link unit's gather), on hold (-28.0 ps on slice outputs, which the flow saw through the slower tree-stage views), on slew and on equivalence: the clock leaf balance had hung 41 leaves that lie below clock gates on the slices' trunk. The leaf balance is fixed (commit 2b58bb6), and the top was being rebuilt from its tree at the stop. `make top-eco` is written for the setup, slew and hold misses and has not finished a run. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+The top was routed for the first time (run 18, commit 8780e14), on the views of the slice's tree stage so that it could start while the slice routed: 0 router violations after 68 minutes of detailed routing, GDS with the slices merged, scan shift through all 9 chains, and a whole sign-off run in which DRC and LVS pass. That run fails on setup (-111.4 ps on long wires of the link unit's gather), on hold (-28.0 ps on slice outputs, which the flow saw through the slower tree-stage views), on slew and on equivalence: the clock leaf balance had hung 41 leaves that lie below clock gates on the slices' trunk. The leaf balance is fixed (commit 2b58bb6), and the top was rebuilt from its tree to global routing (run 20): setup -6.2 ps and hold within its 5 ps margin in the flow, no overflow; its detailed routing was not started. `make top-eco` is written for the setup, slew and hold misses and has not finished a run. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -32,7 +32,7 @@ The top was routed for the first time (run 18, commit 8780e14), on the views of 
 
 Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 90% of all and 95% of control, slice 93.3% and 95%, run 19); the four-state run; the scan shift simulation; the floorplans of both levels; the slice from synthesis to a routed, clean GDS; the top's grid up to M9 with bump source points, scan chains with head registers, balanced trunk and its detailed routing.
 
-Open: see `signoff/pending`. In short: the slice's setup and IR misses (its ECO); the top's rebuild from its tree after the equivalence fault, then its ECO for setup, slew and the hold misses on slice outputs, a whole sign-off run, flat timing, hand-off views and the top's gate-level BIST run on a correct layout; the remaining bench survivors (run 19); the number of hold buffers at both levels.
+Open: see `signoff/pending`. In short: the slice's setup and IR misses (its ECO); the top's detailed routing from run 20's global route, then its ECO for setup, slew and the hold misses on slice outputs, a whole sign-off run, flat timing, hand-off views and the top's gate-level BIST run on a correct layout; the remaining bench survivors (run 19); the number of hold buffers at both levels.
 
 ## RTL freeze
 
