@@ -82,7 +82,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The moved clock buffers keep two sites clear on each side: set beside a register, one took the
+# access to its SE pin and routing stopped there twice (DRT-1231, run 17).
+set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 2 -right 2
 detailed_placement
+set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_state "after repair, before routing"
