@@ -66,4 +66,4 @@ ECO
 
    [ERROR DRT-1231] Pin u_input.entry_q\[663\]$_DFF_P_/SE does not have access point
 
-The script then also routed again the nets of every cell within a micron of a changed one (1,598 nets). Its routing went from 5,380 violations to 748 and stopped again on the same pin, so the access was lost to the moved buffer itself, not to a neighbour's wire. The moved buffers now keep two sites clear on each side while the legaliser runs. That version was started at the end of the session and had not ended when this record was written, so the slice's setup and IR misses stay open.
+The script then also routed again the nets of every cell within a micron of a changed one (1,598 nets). Its routing went from 5,380 violations to 748 and stopped again on the same pin, so the access was lost to the moved buffer itself, not to a neighbour's wire. A third attempt, with two sites kept clear on each side of the moved buffers while the legaliser runs, stopped on the same pin in its first pass (621 violations). The pin's access is lost to something the script has not yet found: the next try should look at the cells around u_input.entry_q[663] in the ECO's placement, or destroy every signal wire and keep the guides, as the flow's guide reports for such a stop. The slice's setup and IR misses stay open.

@@ -52,11 +52,34 @@ set report $::env(FLAT_REPORT)
 report_parasitic_annotation -report_unannotated > $report.annotation
 set annotation [read [set channel [open $report.annotation]]]
 close $channel
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
-    set unannotated 0
-    if {![regexp {Found 0 unannotated} $annotation] && [regexp -nocase {unannotated} $annotation]} {
-        error "flat_timing: unreadable annotation report $report.annotation"
+if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
+    error "flat_timing: unreadable annotation report $report.annotation"
+}
+
+# A driver whose net has no load, such as a dummy load of the clock tree, needs no parasitics.
+set unannotated 0
+set loadless 0
+set names [lrange [split [lindex [regexp -inline {unannotated drivers\.\n(.*?)\nFound} $annotation] 1] "\n"] 0 end]
+foreach name $names {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        # An unread input port, such as a low address bit, has no net in the netlist.
+        set net [get_nets -quiet [string map {[ \\[ ] \\]} $name]]
+    } else {
+        error "flat_timing: unannotated driver $name not found in the design"
     }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+        incr loadless
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $loadless != $listed} {
+    error "flat_timing: $listed unannotated drivers listed, [expr {$unannotated + $loadless}] read"
 }
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
@@ -66,8 +89,8 @@ set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 set hold_tns [total_negative_slack -min]
-set summary [format "flat_timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d unannotated nets" \
-    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated]
+set summary [format "flat_timing %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d unannotated drivers (%d more without load)" \
+    $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $unannotated $loadless]
 puts $summary
 set channel [open $report a]
 puts $channel $summary

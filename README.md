@@ -8,7 +8,7 @@ The routed slice (run 17) and the routed top (run 18).
 
 ## Status
 
-Neither level is signed off at the last commit. The slice was signed off at commit 850d477 (run 13) on a layout that the committed scripts no longer build: its database came from the tree of commit 2672482 and three ECO rounds on named cells. Built again from a clean checkout (run 17), the slice stopped in its tree step on a hold repair that reached its buffer limit. The tree step now gives scan inputs that share a net buffers of their own and places the memory clock buffers itself (commit 7800bcf). That slice routes with 0 violations in 67 minutes and passes 25 sign-off checks, but misses setup by 17.1 ps and IR drop with 0.430% against its 0.4%. The ECO for both (`make slice-eco`) was running at the stop.
+Neither level is signed off at the last commit. The slice was signed off at commit 850d477 (run 13) on a layout that the committed scripts no longer build: its database came from the tree of commit 2672482 and three ECO rounds on named cells. Built again from a clean checkout (run 17), the slice stopped in its tree step on a hold repair that reached its buffer limit. The tree step now gives scan inputs that share a net buffers of their own and places the memory clock buffers itself (commit 7800bcf). That slice routes with 0 violations in 67 minutes and passes 25 sign-off checks, but misses setup by 17.1 ps and IR drop with 0.430% against its 0.4%. The ECO for both (`make slice-eco`) meets setup in its own timing, but its routing stopped three times on a pin without access point (DRT-1231).
 
 The top was routed for the first time (run 18, commit 8780e14), on the views of the slice's tree stage so that it could start while the slice routed: 0 router violations after 68 minutes of detailed routing, GDS with the slices merged, scan shift through all 9 chains, and a whole sign-off run in which DRC and LVS pass. That run fails on setup (-111.4 ps on long wires of the link unit's gather), on hold (-28.0 ps on slice outputs, which the flow saw through the slower tree-stage views), on slew and on equivalence: the clock leaf balance had hung 41 leaves that lie below clock gates on the slices' trunk. The leaf balance is fixed (commit 2b58bb6), and the top was rebuilt from its tree to global routing (run 20): setup -6.2 ps and hold within its 5 ps margin in the flow, no overflow; its detailed routing was not started. `make top-eco` is written for the setup, slew and hold misses and has not finished a run. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
@@ -25,7 +25,7 @@ The top was routed for the first time (run 18, commit 8780e14), on the views of 
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um (207,433 um2); 85% with the slices | 18, 8780e14 |
 | IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.430% at 67.6 mW; top not run, since the workload fails on run 18's routed netlist | 17; 18 |
 | routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC and LVS pass | 17; 18 |
-| flat timing across both levels | fails on run 18's layout: setup -111.5 ps and hold -55.4 ps at SS, hold -41.4 ps at FF, and drivers without parasitics (mostly dummy loads that drive nothing, which the script counts) | 18, 8780e14 |
+| flat timing across both levels | fails on run 18's layout: setup -111.5 ps and hold -55.4 ps at SS, hold -41.4 ps at FF | 18, 8780e14 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19, 90a282f |
 | scan shift through every chain | slice: 2 of 2 chains; top: 9 of 9 chains, on the final netlists | 17; 18 |
 | BIST on final netlists | slice: the bench's test=bist run, like its other runs, passes on the synthesized and the routed netlist (sign-off gatesim, 24 of 24); top: all 12 runs pass on the synthesized netlist; on the routed netlist of run 18, 11 fail, test=bist among them, from the registers that lost their clock gate | 17; 18 |
