@@ -87,7 +87,7 @@ Flat timing
      - +776.0 / 0
      - -41.4 / -4,898.6
 
-The worst hold path runs from u_slice_0/u_pipeline.rsp_port[0] to u_return_path.g_slice[0].middle_data[38], the same class of path as sign-off's -28.0 ps at the top, and worse by the slice's own clock and wire. Every run fails, on these misses and on 3,169 drivers without parasitics: 3,146 outputs of the tree builder's dummy loads (clkload), which drive no net, 16 cfg_* input ports, and the 6 clock gates whose leaves had all moved to the trunk. The script counted a driver without load as unannotated. It now counts those apart and fails on the rest (commit of this record): func at the slow corner then reads 0 unannotated drivers and 3,169 without load, with the same slack, and the bad input of run 14 (the slice's SPEF given as the top's) still fails, on 12,112 unannotated drivers.
+The worst hold path runs from u_slice_0/u_pipeline.rsp_port[0] to u_return_path.g_slice[0].middle_data[38], the same class of path as sign-off's -28.0 ps at the top, and worse by the slice's own clock and wire. Every run fails, on these misses and on 3,169 drivers without parasitics: 3,146 outputs of the tree builder's dummy loads (clkload), which drive no net, 16 cfg_* input ports, and the 6 clock gates whose leaves had all moved to the trunk. The script counted a driver without load as unannotated. It now counts those apart and fails on the rest (commit 17473f9): func at the slow corner then reads 0 unannotated drivers and 3,169 without load, with the same slack, and the bad input of run 14 (the slice's SPEF given as the top's) still fails, on 12,112 unannotated drivers.
 
 Scan shift on the final netlists (tests/scan_shift): slice 2 of 2 chains, top 9 of 9 chains (46,133 scan flops and 8 head registers). Shift mode forces the gates open, so this run does not see the equivalence fault.
 
