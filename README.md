@@ -48,7 +48,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. A clean-clone run of commit 816c490 with an empty HOME passed all seven steps in 27 minutes, at low priority beside the top's detailed routing.
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on both levels. CI passed on commit ff94d8f in 53 minutes (the landing of the eighth session); a clean-clone dry run of commit c565dca with an empty HOME passed all seven steps in 65 minutes, at low priority beside the top's detailed routing.
 
 Outside CI:
 
