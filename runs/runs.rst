@@ -343,7 +343,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 32,630
      - 60%
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_.
+   * - 28 second rebuild from a clean checkout; both levels' whole sign-off on the bench of run 26
+     - b6227ca
+     - both
+     - GDS, whole sign-off at both levels (SIGNOFF PASS qsc_slice, 28 checks; SIGNOFF PASS qsc_top, 31 checks); flat timing fails
+     - slice +6.19, top +10.7 (sign-off, SS); flat -44.3
+     - 0
+     - slice +7.6, top +1.7 (sign-off); flat -9.3 (SS), -7.1 (FF)
+     - none
+     - 0 router violations, DRC and LVS pass at both levels
+     - slice 32,630; top 41,678
+     - slice 60%; top 85% with the slices
+
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -372,3 +384,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _25_top_flat_eco.rst: 25_top_flat_eco.rst
 .. _26_bench_survivors.rst: 26_bench_survivors.rst
 .. _27_rebuild.rst: 27_rebuild.rst
+.. _28_rebuild_signoff.rst: 28_rebuild_signoff.rst

@@ -4,35 +4,35 @@ Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 
 
 <img src="runs/img/qsc_slice_route_21.png" width="120" alt="routed qsc_slice"> <img src="runs/img/qsc_top_route_24.png" width="240" alt="routed qsc_top">
 
-The slice after its ECO (run 21) and the top after its threshold round and grid (run 24).
+The slice after its ECO (run 21) and the top after its threshold round and grid (run 24); run 28 rebuilt both to the same pictures, byte for byte.
 
 ## Status
 
-The slice was signed off in run 21 (commit 00c6805): `signoff run signoff/qsc_slice.toml --record` said SIGNOFF PASS with 27 checks on the layout of its ECO and threshold round, and its figures are recorded in `runs/signoff.csv`. The ECO spreads the memory clock buffers (IR drop on VSS from 0.430% to 0.367%) and mends setup by threshold swaps alone, routes every wire again from the global routes, and a threshold round on the routed result, which changes no wire, takes setup from -2.0 to +6.2 ps. After the machine was replaced, the slice was rebuilt from a clean checkout (run 27) and repeats every figure, and the record check of its whole sign-off passes. That run says SIGNOFF FAIL on gatesim alone: the bench's new one-macro fault (run 26) matched no macro in the flattened netlists, so test=bist failed on both. The match is mended in commit f25130e, which has not yet been through gatesim, so the slice is not signed off at the last commit.
+The slice was signed off in run 21 (commit 00c6805) and again in run 28 (commit b6227ca): `signoff run signoff/qsc_slice.toml` said SIGNOFF PASS with 28 checks on the layout of its ECO and threshold round, rebuilt from a clean checkout on a new machine, with the bench of run 26 (test=bist with a fault in one macro, on the synthesized and the routed netlist). Its figures are recorded in `runs/signoff.csv` (run 21), and run 28 repeats every one. The ECO spreads the memory clock buffers (IR drop on VSS from 0.430% to 0.367%) and mends setup by threshold swaps alone, routes every wire again from the global routes, and a threshold round on the routed result, which changes no wire, takes setup from -2.0 to +6.2 ps.
 
-The top was signed off in run 24 (commit ca781d8): `signoff run signoff/qsc_top.toml --record` said SIGNOFF PASS with 30 checks on the layout of its threshold round and grid, and its figures are recorded in `runs/signoff.csv`. Its databases were lost with the machine. The rebuild repeats run 22 at global routing and was in detailed routing when the session ended; `make top-eco-flat-vt` takes it on. Flat timing across both levels still fails. The flat-timing ECO (run 25) left setup at -12.3 ps on four reset endpoints of u_slice_0 and met hold and shift mode, and the threshold round on the reset tree that follows it (`make top-eco-flat-vt`) has not been timed. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+The top was signed off in run 24 (commit ca781d8) and again in run 28 (commit b6227ca): `signoff run signoff/qsc_top.toml` said SIGNOFF PASS with 31 checks on the layout of its threshold round and grid, rebuilt from a clean checkout, with the slice's result of the same run; its figures are recorded in `runs/signoff.csv` (run 24), and run 28 repeats them. Flat timing across both levels still fails (run 28 repeats run 24: setup -44.3 ps from the top's reset register into two slices, hold -9.3 ps at SS and -7.1 ps at FF on slice outputs, in func and in shift mode). The flat-timing ECO (run 25) left setup at -12.3 ps on four reset endpoints of u_slice_0 and met hold and shift mode; it was being rebuilt at the end of run 28, and the threshold round on the reset tree that follows it (`make top-eco-flat-vt`) has not been timed. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805 |
 | hit latency at most 12 cycles | 10 cycles | 21, 00c6805 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +6.2 ps (sign-off, extracted) | 21, 00c6805 |
-| clk_core 1.0 GHz at SS with OCV, top | setup +10.7 ps (sign-off, extracted) | 24, ca781d8 |
-| hold at FF | slice +7.6 ps; top +1.7 ps, the worst of both corners (sign-off) | 21; 24 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup +6.2 ps (sign-off, extracted) | 21, 00c6805; 28, b6227ca |
+| clk_core 1.0 GHz at SS with OCV, top | setup +10.7 ps (sign-off, extracted) | 24, ca781d8; 28, b6227ca |
+| hold at FF | slice +7.6 ps; top +1.7 ps, the worst of both corners (sign-off) | 21; 24; both repeated in 28 |
 | SLVT at most 25% of cells | 7.1% (slice, placement) | 02, 56f4824 |
 | slice at 56% utilization, rectangular | 60% after global routing, core 90.288 x 216.0 um (19,502 um2), die 94.608 x 220.32 um (20,844 um2) | 17, 7800bcf |
 | slice cells about 26,000 | 32,630 standard cells, 6,073 of them hold buffers and 1,754 scan-input buffers | 21, 00c6805 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 406.08 x 501.12 um (203,493 um2), die 410.4 x 505.44 um (207,433 um2); 85% with the slices | 22, 13d73a7 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.363% on VDD and 0.367% on VSS at 67.6 mW; top 1.20% on VDD and 1.22% on VSS at 555.7 mW, 80 bumps | 21; 24 |
-| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (45 minutes) and LVS pass | 21; 24 |
-| flat timing across both levels | fails: setup -44.3 ps (the top's reset into two slices), hold -9.3 ps at SS and -7.1 ps at FF on run 24's layouts; after the flat-timing ECO, setup -12.3 ps on four reset endpoints, hold +4.5 ps at SS and +3.2 ps at FF, shift mode met | 24, ca781d8; 25, e2cda5d |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.363% on VDD and 0.367% on VSS at 67.6 mW; top 1.20% on VDD and 1.22% on VSS at 555.7 mW, 80 bumps | 21; 24; both repeated in 28 |
+| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (45 minutes; 51 in run 28) and LVS pass | 21; 24; 28 |
+| flat timing across both levels | fails: setup -44.3 ps (the top's reset into two slices), hold -9.3 ps at SS and -7.1 ps at FF on run 24's layouts; after the flat-timing ECO, setup -12.3 ps on four reset endpoints, hold +4.5 ps at SS and +3.2 ps at FF, shift mode met; run 28 repeats run 24's figures, and shift mode on that layout misses hold by the same -9.3 / -7.1 ps | 24, ca781d8; 25, e2cda5d; 28, b6227ca |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19, 90a282f |
-| scan shift through every chain | slice: 2 of 2 chains; top: 9 of 9 chains, on the final netlists (run 23's top; run 24 changed four cells' thresholds and no connection) | 21; 23 |
-| BIST on final netlists | the bench's test=bist run, like its other runs, passes on the synthesized and the routed netlist at both levels (sign-off gatesim: 24 of 24 at each level, the top with the slice as RTL) | 21; 24 |
+| scan shift through every chain | slice: 2 of 2 chains; top: 9 of 9 chains, on the final netlists of both results | 28, b6227ca |
+| BIST on final netlists | the bench's test=bist run (with a fault in one macro since run 26), like its other runs, passes on the synthesized and the routed netlist at both levels (sign-off gatesim: 24 of 24 at each level, the top with the slice as RTL) | 28, b6227ca |
 
-Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 93.3% of all and 95% of control, slice 96.7% and 95%, run 26); the four-state run; the scan shift simulation; the floorplans of both levels; the slice, signed off in run 21 and rebuilt to the same figures in run 27; the top, signed off in run 24, and its views (LEF, Liberty at three corners, one SDC a mode) written from that layout one corner a session.
+Closed: the specification, interface, integration notes and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, mutants pass at both levels: top 93.3% of all and 95% of control, slice 96.7% and 95%, run 26); the four-state run; the scan shift simulation; the floorplans of both levels; the slice, signed off in runs 21 and 28; the top, signed off in runs 24 and 28, and its views (LEF, Liberty at three corners, one SDC a mode) written from that layout one corner a session.
 
-Open: see `signoff/pending`. In short: the slice's gatesim on the mended bench; the top's rebuild from its detailed routing on; flat timing across both levels (the threshold round after the flat-timing ECO is not yet timed); the slice's views, written with ideal input slews, which hide a slow input's cost from the top; slice survivor #11 (run 26); the number of hold buffers at both levels.
+Open: see `signoff/pending`. In short: flat timing across both levels (the flat-timing ECO and its threshold round are not yet timed on a rebuilt layout); the slice's views, written with ideal input slews, which hide a slow input's cost from the top; slice survivor #11 (run 26); the number of hold buffers at both levels.
 
 ## RTL freeze
 
