@@ -115,4 +115,4 @@ Flat timing
 Not run
 -------
 
-The flat-timing ECO (``make top-eco-flat``) started after the threshold round, at low priority beside the sign-off; it was in its detailed routing when these records were written (first pass 14,804 violations; run 25: 75 minutes, 0 violations). Its threshold round (``make top-eco-flat-vt``) and flat timing on its layout were not run in this session.
+The flat-timing ECO (``make top-eco-flat``) started after the threshold round, at low priority beside the sign-off; it was stopped in its detailed routing's second pass, so that the session's work could land between runs (first pass 14,804 violations; run 25: 75 minutes to 0 violations). Its threshold round (``make top-eco-flat-vt``) and flat timing on its layout were not run in this session.

@@ -10,7 +10,7 @@ The slice after its ECO (run 21) and the top after its threshold round and grid 
 
 The slice was signed off in run 21 (commit 00c6805) and again in run 28 (commit b6227ca): `signoff run signoff/qsc_slice.toml` said SIGNOFF PASS with 28 checks on the layout of its ECO and threshold round, rebuilt from a clean checkout on a new machine, with the bench of run 26 (test=bist with a fault in one macro, on the synthesized and the routed netlist). Its figures are recorded in `runs/signoff.csv` (run 21), and run 28 repeats every one. The ECO spreads the memory clock buffers (IR drop on VSS from 0.430% to 0.367%) and mends setup by threshold swaps alone, routes every wire again from the global routes, and a threshold round on the routed result, which changes no wire, takes setup from -2.0 to +6.2 ps.
 
-The top was signed off in run 24 (commit ca781d8) and again in run 28 (commit b6227ca): `signoff run signoff/qsc_top.toml` said SIGNOFF PASS with 31 checks on the layout of its threshold round and grid, rebuilt from a clean checkout, with the slice's result of the same run; its figures are recorded in `runs/signoff.csv` (run 24), and run 28 repeats them. Flat timing across both levels still fails (run 28 repeats run 24: setup -44.3 ps from the top's reset register into two slices, hold -9.3 ps at SS and -7.1 ps at FF on slice outputs, in func and in shift mode). The flat-timing ECO (run 25) left setup at -12.3 ps on four reset endpoints of u_slice_0 and met hold and shift mode; it was being rebuilt at the end of run 28, and the threshold round on the reset tree that follows it (`make top-eco-flat-vt`) has not been timed. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
+The top was signed off in run 24 (commit ca781d8) and again in run 28 (commit b6227ca): `signoff run signoff/qsc_top.toml` said SIGNOFF PASS with 31 checks on the layout of its threshold round and grid, rebuilt from a clean checkout, with the slice's result of the same run; its figures are recorded in `runs/signoff.csv` (run 24), and run 28 repeats them. Flat timing across both levels still fails (run 28 repeats run 24: setup -44.3 ps from the top's reset register into two slices, hold -9.3 ps at SS and -7.1 ps at FF on slice outputs, in func and in shift mode). The flat-timing ECO (run 25) left setup at -12.3 ps on four reset endpoints of u_slice_0 and met hold and shift mode; its rebuild was stopped in detailed routing at the end of run 28, and the threshold round on the reset tree that follows it (`make top-eco-flat-vt`) has not been timed. RTL is frozen at commit d7aa8bd, with one later change from a report (6bc656e). Figures below name their run in `runs/` and the commit it was made from.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
