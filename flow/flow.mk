@@ -105,11 +105,16 @@ $(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/f
 # session of its own, with the final layout's extracted parasitics where the stage has them.
 # make slice-views SLICE_VARIANT=eco writes those of the ECO's layout, to views_6_final_eco.
 SLICE_VIEW_SOURCE = 6_final
+# Port slews and load of the slice's views (flow/views.tcl), in ps and fF: setup at the largest input
+# slew that the top may bring (also each input's max_transition in the view), hold at ideal input
+# slews; the clock at the slew of the top's trunk at a slice pin (about 21 ps at the slow corner with
+# a BUFx16f driving it, run 28); outputs at the load of a spine register close by (about 5 fF, run 28).
+SLICE_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=20 VIEW_OUTPUT_LOAD=6
 SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)$(if $(filter-out base,$(SLICE_VARIANT)),_$(SLICE_VARIANT))
 SLICE_RESULT_VIEW_DIR = $(SLICE_WORK)/views_6_final$(if $(filter-out base,$(SLICE_RESULT_VARIANT)),_$(SLICE_RESULT_VARIANT))
 slice-views:
 	for corner in slow fast typical; do \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_DIR=$(SLICE_VIEW_DIR) $(SLICE_VIEW_PORTS) \
 	    $(SLICE_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 
@@ -242,9 +247,12 @@ $(TOP_FLAT_VT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/6_final.gds $(FLOW_REPO)
 TOP_RESULT_VARIANT = eco_vt
 TOP_RESULT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_RESULT_VARIANT) SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
 TOP_VIEW_DIR = $(TOP_WORK)/views_6_final$(if $(filter-out base,$(TOP_RESULT_VARIANT)),_$(TOP_RESULT_VARIANT))
+# The top's port slews and load for its views, as for the slice's: the input slew of the BUFx2 that
+# its SDC drives the inputs with at most, and the SDC's output load.
+TOP_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=20 VIEW_OUTPUT_LOAD=4
 top-views:
 	for corner in slow fast typical; do \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) \
+	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_VIEW_PORTS) \
 	    $(TOP_RESULT_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
 	for mode in func shift; do \

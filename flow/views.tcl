@@ -38,6 +38,26 @@ if {[file exists $spef]} {
 # write_timing_model includes the source latency in the model.
 set_clock_latency -source 0 [all_clocks]
 
+# PORT SLEWS AND LOADS
+# The model's setup and hold times are scalars, read at the slews set here. Setup and the output arcs
+# are read at VIEW_INPUT_SLEW, the largest slew that the parent may bring to an input (the view gives
+# each input that max_transition, so that the parent's repair holds its pins to it), and hold at an
+# ideal input slew, the earliest arrival; the clock ports take VIEW_CLOCK_SLEW, the slew of the parent's
+# tree at the clock pin. With ideal slews everywhere, the top's sign-off
+# read +61.6 ps at u_slice_0/rst_core_n, whose 391 ps of slew cost 90 ps in the slice (run 24).
+foreach name {VIEW_INPUT_SLEW VIEW_CLOCK_SLEW VIEW_OUTPUT_LOAD} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+        error "views: $name is not set to a number"
+    }
+}
+set data_inputs [all_inputs -no_clocks]
+set clock_inputs {}
+foreach port [all_inputs] {
+    if {[lsearch -exact $data_inputs $port] < 0} { lappend clock_inputs $port }
+}
+set_input_transition $::env(VIEW_CLOCK_SLEW) $clock_inputs
+set_load $::env(VIEW_OUTPUT_LOAD) [all_outputs]
+
 report_clock_latency
 report_clock_skew
 report_checks -path_delay max -group_path_count 1 -format end
@@ -45,7 +65,15 @@ report_checks -path_delay min -group_path_count 1 -format end
 report_wns
 report_tns
 
-write_timing_model $views/$::env(DESIGN_NAME)_$corner.lib
+set scratch $::env(RESULTS_DIR)/views_scratch
+file mkdir $scratch
+set_input_transition $::env(VIEW_INPUT_SLEW) $data_inputs
+write_timing_model $scratch/$::env(DESIGN_NAME)_${corner}_setup.lib
+set_input_transition 0 $data_inputs
+write_timing_model $scratch/$::env(DESIGN_NAME)_${corner}_hold.lib
+source [file join [file dirname [info script]] view_merge.tcl]
+view_merge $scratch/$::env(DESIGN_NAME)_${corner}_setup.lib $scratch/$::env(DESIGN_NAME)_${corner}_hold.lib \
+    $::env(VIEW_INPUT_SLEW) $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -24,8 +24,15 @@ module qsc_reset_sync (
   );
 
   // SLICE RESET COPIES
-  always_ff @(posedge clk_core) begin
-    slice_rst_n <= {8{core_rst_n}};
+  // One register for each slice, placed beside that slice's reset pin, so that no reset net crosses
+  // the die in the cycle in which it is used. The eight registers share their input, so synthesis
+  // would merge them into one; the keep attribute on each block stops that here, in the RTL, so that
+  // any synthesis of this unit keeps them apart.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice_rst
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      slice_rst_n[slice] <= core_rst_n;
+    end
   end
 
   // AXI4-LITE HOLD

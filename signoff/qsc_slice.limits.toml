@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"        # outline at 56% utilization, fixed at RTL freeze
+max = 20800

@@ -64,3 +64,7 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"        # 2 x 4 slices, 10 um channels and the spine, fixed at RTL freeze
+max = 207000
