@@ -107,9 +107,11 @@ $(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/f
 SLICE_VIEW_SOURCE = 6_final
 # Port slews and load of the slice's views (flow/views.tcl), in ps and fF: setup at the largest input
 # slew that the top may bring (also each input's max_transition in the view), hold at ideal input
-# slews; the clock at the slew of the top's trunk at a slice pin (about 21 ps at the slow corner with
-# a BUFx16f driving it, run 28); outputs at the load of a spine register close by (about 5 fF, run 28).
-SLICE_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=20 VIEW_OUTPUT_LOAD=6
+# slews, outputs at the load of a spine register close by (about 5 fF, run 28). The clock stays ideal.
+# With it, u_slice_0's clock-to-rsp_data[34] table read 391 ps where flat timing gave 390 (run 28's
+# early path at the late derate), and at 20 ps, the slew of the BUFx16f that drives the pin, it read
+# 401: the slice's first wire already degrades the slew, in flat timing as in the ideal view.
+SLICE_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=0 VIEW_OUTPUT_LOAD=6
 SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)$(if $(filter-out base,$(SLICE_VARIANT)),_$(SLICE_VARIANT))
 SLICE_RESULT_VIEW_DIR = $(SLICE_WORK)/views_6_final$(if $(filter-out base,$(SLICE_RESULT_VARIANT)),_$(SLICE_RESULT_VARIANT))
 slice-views:
@@ -247,9 +249,8 @@ $(TOP_FLAT_VT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/6_final.gds $(FLOW_REPO)
 TOP_RESULT_VARIANT = eco_vt
 TOP_RESULT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_CORES) FLOW_VARIANT=$(TOP_RESULT_VARIANT) SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
 TOP_VIEW_DIR = $(TOP_WORK)/views_6_final$(if $(filter-out base,$(TOP_RESULT_VARIANT)),_$(TOP_RESULT_VARIANT))
-# The top's port slews and load for its views, as for the slice's: the input slew of the BUFx2 that
-# its SDC drives the inputs with at most, and the SDC's output load.
-TOP_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=20 VIEW_OUTPUT_LOAD=4
+# The top's port slews and load for its views, as for the slice's, with the SDC's output load.
+TOP_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=0 VIEW_OUTPUT_LOAD=4
 top-views:
 	for corner in slow fast typical; do \
 	    VIEW_CORNER=$$corner VIEW_SOURCE=6_final VIEW_DIR=$(TOP_VIEW_DIR) $(TOP_VIEW_PORTS) \

@@ -42,9 +42,9 @@ set_clock_latency -source 0 [all_clocks]
 # The model's setup and hold times are scalars, read at the slews set here. Setup and the output arcs
 # are read at VIEW_INPUT_SLEW, the largest slew that the parent may bring to an input (the view gives
 # each input that max_transition, so that the parent's repair holds its pins to it), and hold at an
-# ideal input slew, the earliest arrival; the clock ports take VIEW_CLOCK_SLEW, the slew of the parent's
-# tree at the clock pin. With ideal slews everywhere, the top's sign-off
-# read +61.6 ps at u_slice_0/rst_core_n, whose 391 ps of slew cost 90 ps in the slice (run 24).
+# ideal input slew, the earliest arrival. The clock ports take VIEW_CLOCK_SLEW. With ideal slews
+# everywhere, the top's sign-off read +61.6 ps at u_slice_0/rst_core_n, whose 391 ps of slew cost
+# 90 ps in the slice (run 24).
 foreach name {VIEW_INPUT_SLEW VIEW_CLOCK_SLEW VIEW_OUTPUT_LOAD} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
         error "views: $name is not set to a number"
