@@ -107,11 +107,11 @@ $(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/f
 SLICE_VIEW_SOURCE = 6_final
 # Port slews and load of the slice's views (flow/views.tcl), in ps and fF: setup at the largest input
 # slew that the top may bring (also each input's max_transition in the view), hold at ideal input
-# slews, outputs at the load of a spine register close by (about 5 fF, run 28). The clock stays ideal.
-# With it, u_slice_0's clock-to-rsp_data[34] table read 391 ps where flat timing gave 390 (run 28's
-# early path at the late derate), and at 20 ps, the slew of the BUFx16f that drives the pin, it read
-# 401: the slice's first wire already degrades the slew, in flat timing as in the ideal view.
-SLICE_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=0 VIEW_OUTPUT_LOAD=6
+# slews. The clock stays ideal and the outputs keep the SDC's 4 fF, which write_timing_model adds to
+# every index of its output tables. So set, u_slice_0's clock-to-rsp_data[34] table reads 391 ps at
+# the top's 5.3 fF, where flat timing gives 390 for the early path taken at the late derate (run 28);
+# with a 20 ps clock (the BUFx16f that drives the pin) it read 401, and with 6 fF on the outputs 395.
+SLICE_VIEW_PORTS = VIEW_INPUT_SLEW=150 VIEW_CLOCK_SLEW=0 VIEW_OUTPUT_LOAD=4
 SLICE_VIEW_DIR = $(SLICE_WORK)/views_$(SLICE_VIEW_SOURCE)$(if $(filter-out base,$(SLICE_VARIANT)),_$(SLICE_VARIANT))
 SLICE_RESULT_VIEW_DIR = $(SLICE_WORK)/views_6_final$(if $(filter-out base,$(SLICE_RESULT_VARIANT)),_$(SLICE_RESULT_VARIANT))
 slice-views:
