@@ -1,4 +1,4 @@
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 12
 
 include flow/flow.mk
 

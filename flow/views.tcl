@@ -5,6 +5,27 @@ set views $::env(VIEW_DIR)
 file mkdir $views
 set corner $::env(VIEW_CORNER)
 
+set scratch $::env(RESULTS_DIR)/views_scratch
+file mkdir $scratch
+
+# A view whose content is unchanged keeps its file and date, since the top's flow takes the slice's
+# views by date as well as by content and would start again from synthesis.
+proc install_view {written target} {
+    if {[file exists $target]} {
+        set old [open $target]
+        set new [open $written]
+        set same [expr {[read $old] eq [read $new]}]
+        close $old
+        close $new
+        if {$same} {
+            puts "views: [file tail $target] unchanged"
+            return
+        }
+    }
+    file copy -force $written $target
+    puts "views: [file tail $target] written"
+}
+
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
@@ -20,7 +41,8 @@ if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
     set ::env(SDC_FREE_TEST_PINS) 0
     source $::env(FLOW_SDC)
     if {[file exists $spef]} { read_spef $spef } else { estimate_parasitics -placement }
-    write_sdc -no_timestamp $views/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+    write_sdc -no_timestamp $scratch/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
+    install_view $scratch/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc $views/$::env(DESIGN_NAME)_$::env(VIEW_MODE).sdc
     exit
 }
 
@@ -65,15 +87,15 @@ report_checks -path_delay min -group_path_count 1 -format end
 report_wns
 report_tns
 
-set scratch $::env(RESULTS_DIR)/views_scratch
-file mkdir $scratch
 set_input_transition $::env(VIEW_INPUT_SLEW) $data_inputs
 write_timing_model $scratch/$::env(DESIGN_NAME)_${corner}_setup.lib
 set_input_transition 0 $data_inputs
 write_timing_model $scratch/$::env(DESIGN_NAME)_${corner}_hold.lib
 source [file join [file dirname [info script]] view_merge.tcl]
 view_merge $scratch/$::env(DESIGN_NAME)_${corner}_setup.lib $scratch/$::env(DESIGN_NAME)_${corner}_hold.lib \
-    $::env(VIEW_INPUT_SLEW) $views/$::env(DESIGN_NAME)_$corner.lib
+    $::env(VIEW_INPUT_SLEW) $scratch/$::env(DESIGN_NAME)_$corner.lib
+install_view $scratch/$::env(DESIGN_NAME)_$corner.lib $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $scratch/$::env(DESIGN_NAME).lef
+    install_view $scratch/$::env(DESIGN_NAME).lef $views/$::env(DESIGN_NAME).lef
 }

@@ -26,14 +26,21 @@ step() {
 
 # Only SIGNOFF PASS counts: an open item fails the step here, and the pending list says why.
 signoff_level() {
-    signoff run signoff/$1.toml -j $cores
+    signoff run signoff/$1.toml -j $2
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' build/signoff/$1/report.json
 }
 
 # SIGN-OFF COMMAND
-step signoff_slice signoff_level qsc_slice
+# The two levels run side by side: the top reads the slice's views and GDS, not its sign-off.
+slice_cores=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+top_cores=$(( cores - slice_cores > 0 ? cores - slice_cores : 1 ))
+( step signoff_slice signoff_level qsc_slice $slice_cores > $logs/signoff_slice.result ) &
+slice_job=$!
 step top_bumps make top-bumps
-step signoff_top signoff_level qsc_top
+step signoff_top signoff_level qsc_top $top_cores
+wait $slice_job
+cat $logs/signoff_slice.result
+grep -q "^PASS" $logs/signoff_slice.result && passed=$((passed + 1)) || failed=$((failed + 1))
 
 # OWN CHECKS
 step four_state tests/four_state/run.sh build/four_state
@@ -44,6 +51,10 @@ for mode in func shift; do
         step flat_timing_${mode}_$corner make flat-timing FLAT_MODE=$mode FLAT_CORNER=$corner
     done
 done
+step scan_enable_budget env BUDGET_ODB=build/signoff/qsc_top/layout/final.odb \
+    BUDGET_SPEF=build/signoff/qsc_top/parasitics/SS.spef \
+    BUDGET_SLICE_LIB=build/flow/qsc_slice/views_6_final_eco_vt/qsc_slice_slow.lib \
+    openroad -exit -no_init -no_splash -threads 2 scripts/scan_enable_budget.tcl
 step floorplan_slice openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
     $slice/6_final.odb flow/qsc_slice/config.mk
 step floorplan_top openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
