@@ -168,19 +168,24 @@ for {set round 0} {$round < 40} {incr round} {
     set added 0
     dict for {name entry} $slice_pins {
         if {[get_property [get_pins $name/clk_core] arrival_max_rise] >= $target - 15} continue
-        # The delay cell goes ahead of the trunk buffer that drives the slice's pin, so that the pin
-        # keeps that buffer's slew: a BUFx2 driving the pin's 16 fF gave 104 ps (run 28), where the
-        # slice's views take the trunk's 20 ps.
+        # Delay cells go ahead of a trunk buffer of the slice pin's own, so that the pin keeps that
+        # buffer's slew (a BUFx2 driving the pin's 16 fF gave 104 ps, run 28) and the leaves that
+        # top_clock_leaves.tcl hung on the branch are not delayed with the slice.
         lassign $entry pin branch pin_x pin_y
-        set driver [$branch getFirstOutput]
-        if {$driver eq "NULL" || ![string match clock_trunk_* [[$driver getInst] getName]]} {
-            error "top_clock_trunk: $name/clk_core is not driven by a trunk buffer"
+        set net [$pin getNet]
+        if {[llength [$net getITerms]] > 2} {
+            $pin disconnect
+            $pin connect [trunk_buffer $block $trunk_master $pin_x $pin_y $net]
+        } else {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match clock_trunk_* [[$driver getInst] getName]]} {
+                error "top_clock_trunk: $name/clk_core is not driven by a trunk buffer"
+            }
+            set input [[$driver getInst] findITerm A]
+            set upstream [$input getNet]
+            $input disconnect
+            $input connect [trunk_buffer $block $delay_master $pin_x $pin_y $upstream]
         }
-        set input [[$driver getInst] findITerm A]
-        set upstream [$input getNet]
-        $input disconnect
-        set delayed [trunk_buffer $block $delay_master $pin_x $pin_y $upstream]
-        $input connect $delayed
         incr added
     }
     if {$added == 0} break
