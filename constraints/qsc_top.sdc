@@ -97,7 +97,9 @@ set_output_delay {*}$at_cfg -min 0 $axi_outputs
 
 # TEST PORTS
 # Chains 0 to 7 shift on clk_core and chain 8 on clk_cfg. The tester gets the update ports' budget
-# on clk_core and half the period on clk_cfg.
+# on clk_core and half the period on clk_cfg. scan_en and test_mode are held in both modes here; when
+# they switch in shift mode, the top's tree must bring them to every slice pin within 1,500 ps of the
+# port and the slice takes the rest of the 10 ns cycle (scripts/scan_enable_budget.tcl checks both).
 set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
                                  scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
