@@ -102,7 +102,9 @@ def ir_log(path, rail):
 
 def worst_drop(path, rail_volts):
     worst = None
+    count = 0
     for where, row in table_rows(path, VOLTAGE_HEADER):
+        count += 1
         x, y, volts = (number(field, where) for field in row[3:6])
         drop = abs(volts - rail_volts)
         if worst is None or drop > worst["drop"]:
@@ -111,6 +113,7 @@ def worst_drop(path, rail_volts):
             worst["pins"] += 1
     if worst is None:
         raise ReportError(f"{path}: no rows")
+    worst["rows"] = count
     return worst
 
 
@@ -291,7 +294,7 @@ def pin_energies(path, cell_name):
         if len(tables) > 1:
             raise ReportError(f"{path}: {pin['args'][0]} has state-dependent internal power, which this report does not handle")
         if tables:
-            energies[pin["args"][0]] = (tables.pop(), pin["attrs"].get("clock") == "true")
+            energies[pin["args"][0]] = (tables.pop(), pin["kind"], pin["attrs"].get("clock") == "true")
     return energies
 
 
@@ -396,6 +399,11 @@ def read_level(folder):
         level["drops"][rail]["limit"] = drop_limit(level["report"], rail, where)
         level["segments"][rail] = peak_segment(folder / "ir" / f"{rail}.current.csv")
 
+    # Every cell has one pin on each rail, so a file cut at a line end shows up as a shorter list.
+    counts = {rail: level["drops"][rail]["rows"] for rail in RAILS}
+    if len(set(counts.values())) != 1:
+        raise ReportError(f"{folder / 'ir'}: the voltage files list {counts['VDD']} VDD pins and {counts['VSS']} VSS pins")
+
     level["pins"] = power_log(folder / "power" / "power.log")
     unannotated = existing(folder / "power" / "unannotated.txt")
     level["unannotated"] = len(text_lines(unannotated)) if unannotated.stat().st_size else 0
@@ -419,20 +427,20 @@ def macro_pins(level):
     energies = pin_energies(level["libraries"][cell], cell)
     names = list(level["macros"])
     by_instance = {name: {} for name in names}
-    for key, (density, duty) in level["activity"].items():
+    for key, (density, _) in level["activity"].items():
         instance, _, pin = key.rpartition(".")
         if instance in by_instance:
-            by_instance[instance][pin] = (density, duty)
+            by_instance[instance][pin] = density
     pins = []
-    for pin, ((rise, fall), clock) in energies.items():
+    for pin, ((rise, fall), kind, clock) in energies.items():
         density = 0.0
         for name in names:
-            bits = [value[0] for key, value in by_instance[name].items() if key == pin or key.startswith(pin + "[")]
+            bits = [value for key, value in by_instance[name].items() if key == pin or key.startswith(pin + "[")]
             if not bits:
                 raise ReportError(f"{level['folder']}: no activity on {name}.{pin}")
             density += sum(bits)
         density /= len(names)
-        pins.append({"pin": pin, "rise": rise, "fall": fall, "clock": clock,
+        pins.append({"pin": pin, "rise": rise, "fall": fall, "kind": kind, "bits": len(bits), "clock": clock,
                      "density": density, "watts": (rise + fall) / 2 * density})
     pins.sort(key=lambda entry: (not entry["clock"], entry["pin"]))
     return cell, pins
@@ -466,7 +474,7 @@ def drop_tables(slice_level, top_level):
                          f"{percent:.3f}", f"{drop['limit']:g}", f"{drop['limit'] / percent:.3f}",
                          place, drop["layer"], f"{drop['x']:.3f}, {drop['y']:.3f}"])
     supply = f"{slice_level['supply']:g} V"
-    lines = table(f"Worst static drop at the workload's power (estimates)",
+    lines = table("Worst static drop at the workload's power (estimates)",
                   ["Level", "Rail", "Worst voltage (V)", "Drop (mV)", f"Drop (% of {supply})", "Limit (%)",
                    "Current factor to the limit", "Pin at the worst voltage", "Layer", "x, y (um)"], body)
 
@@ -540,20 +548,26 @@ def power_tables(slice_level, top_level):
     mean = [sum(row[index] for row in macros.values()) / count * 1000 for index in (1, 2, 3, 4)]
     body = []
     for pin in pins:
-        label = f"{literal(pin['pin'])} internal" + (" (clock pin)" if pin["clock"] else "")
+        label = f"{literal(pin['pin'])}, " + ("clock pin" if pin["clock"] else
+                                               f"bus of {pin['bits']}" if pin["kind"] == "bus" else "pin")
         body.append([label, f"{pin['rise'] * 1e12:.3f} / {pin['fall'] * 1e12:.3f}",
                      f"{pin['density'] * 1e-9:.3f}", f"{1000 * pin['watts']:.4f}"])
     body += [
-        ["internal, as sign-off computed it", "", "", f"{mean[0]:.4f}"],
+        ["internal, in the sign-off's table", "", "", f"{mean[0]:.4f}"],
         ["switching of the nets it drives", "", "", f"{mean[1]:.4f}"],
         ["leakage", "", "", f"{mean[2]:.4f}"],
         ["from Liberty", "", "", f"{mean[3]:.4f}"],
-        ["added by sign-off for each instance", "", "", f"{added / count:.4f}"],
+        ["added by sign-off to each instance", "", "", f"{added / count:.4f}"],
         ["in the IR run", "", "", f"{slice_level['macro_mw'] / count:.4f}"],
     ]
     lines += table(f"Power of one {literal(cell)}, mean of the {count} in {literal(slice_level['name'])} (estimates)",
                    ["Part", "Energy rise / fall (pJ)", "Transitions a ns, all bits", "Power (mW)"], body)
     return lines
+
+
+def port_group(name):
+    match = re.fullmatch(r"([a-z]+)\d+(_\w+)", name)
+    return match.group(1) + "N" + match.group(2) if match else None
 
 
 def workload_tables(slice_level, top_level):
@@ -572,25 +586,18 @@ def workload_tables(slice_level, top_level):
 
     body = []
     for level in (slice_level, top_level):
-        groups = {}
-        for shake in level["handshakes"]:
-            match = re.fullmatch(r"([a-z]+)\d+(_\w+)", shake["name"])
-            if match:
-                groups.setdefault(match.group(1) + "N" + match.group(2), []).append(shake)
-        summed = set()
-        for shake in level["handshakes"]:
+        shakes = level["handshakes"]
+        keys = [port_group(shake["name"]) for shake in shakes] + [None]
+        for index, shake in enumerate(shakes):
             partner = "" if shake["partner"] is None else f"{shake['partner']:.3f} ({shake['kind']})"
             transfers = "not given" if shake["transfers"] is None else f"{shake['transfers']:.3f}"
             body.append([literal(level["name"]), literal(shake["name"]), f"{shake['valid']:.3f}", partner, transfers])
-            match = re.fullmatch(r"([a-z]+)\d+(_\w+)", shake["name"])
-            if not match:
-                continue
-            key = match.group(1) + "N" + match.group(2)
-            members = groups[key]
-            if shake is members[-1] and len(members) > 1 and key not in summed:
-                summed.add(key)
-                values = [member["transfers"] for member in members]
-                total = "not given" if None in values else f"{sum(values):.3f}"
+
+            # Numbered ports of one kind get a sum after the last of them
+            key = keys[index]
+            members = [other["transfers"] for other, other_key in zip(shakes, keys) if other_key == key]
+            if key and keys[index + 1] != key and len(members) > 1:
+                total = "not given" if None in members else f"{sum(members):.3f}"
                 body.append([literal(level["name"]), f"{literal(key)}, all {len(members)}", "", "", total])
     lines += table("Handshakes in the window, as share of cycles with the signal high",
                    ["Level", "Port", "Valid", "Ready or credit", "Transfers a cycle"], body)

@@ -38,6 +38,7 @@ module qsc_axi_master (
   bit [11:0] cmd_addr     = '0;
   bit [31:0] cmd_data     = '0;
   bit [3:0]  cmd_strb     = '0;
+  bit        cmd_hold     = 1'b0;  // kept through a reset and presented as it ends
   bit        cmd_finished = 1'b0;
   bit        result_ok    = 1'b0;
   bit [1:0]  result_resp  = '0;
@@ -63,6 +64,8 @@ module qsc_axi_master (
   bit [33:0] r_held  = '0;
   int  reset_cycles  = 0;      // clk_cfg cycles with a reset asserted
   int  blocked_after = 0;      // clk_cfg cycles still blocked after release
+  longint unsigned opened_at  = 0;     // first edge after a reset on which ready may be high
+  bit              open_valid = 1'b0;  // an address was valid on that edge
 
   initial begin
     awvalid = 1'b0;
@@ -96,6 +99,7 @@ module qsc_axi_master (
         fail("axi: ready while a reset is asserted");
       reset_cycles++;
       blocked_after = 2;
+      open_valid = 1'b0;
       b_pending = 1'b0;
       r_pending = 1'b0;
       aw_taken = 0;
@@ -106,8 +110,13 @@ module qsc_axi_master (
         fail($sformatf("axi: ready %0d clk_cfg cycles after reset release", 3 - blocked_after));
       if (blocked_after > 0)
         blocked_after--;
-      else
+      else begin
+        if (reset_cycles != 0) begin
+          opened_at  = cycle;
+          open_valid = awvalid || arvalid;
+        end
         reset_cycles = 0;
+      end
 
       if (checks_on) begin
         if (bvalid && (aw_taken == 0 || w_taken == 0))
@@ -140,7 +149,7 @@ module qsc_axi_master (
       bready  <= 1'b0;
       arvalid <= 1'b0;
       rready  <= 1'b0;
-      if (state != IDLE || cmd_pending) begin
+      if (state != IDLE || (cmd_pending && !cmd_hold)) begin
         cmd_pending = 1'b0;
         finish(1'b0, 2'b11, '0);
       end
@@ -225,14 +234,16 @@ module qsc_axi_master (
   end
 
   // TRANSACTIONS
-  // ok is clear when a reset cut the transaction
+  // ok is clear when a reset cut the transaction. With hold set, a command posted during a reset
+  // waits for its end and is presented at once, so that it meets the first edge the port may take.
   task automatic write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
-                       output bit [1:0] resp, output bit ok);
+                       output bit [1:0] resp, output bit ok, input bit hold = 1'b0);
     @(negedge clk);
     cmd_write    = 1'b1;
     cmd_addr     = addr;
     cmd_data     = data;
     cmd_strb     = strb;
+    cmd_hold     = hold;
     cmd_finished = 1'b0;
     cmd_pending  = 1'b1;
     while (!cmd_finished)
@@ -242,10 +253,12 @@ module qsc_axi_master (
     ok   = result_ok;
   endtask
 
-  task automatic read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit ok);
+  task automatic read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit ok,
+                      input bit hold = 1'b0);
     @(negedge clk);
     cmd_write    = 1'b0;
     cmd_addr     = addr;
+    cmd_hold     = hold;
     cmd_finished = 1'b0;
     cmd_pending  = 1'b1;
     while (!cmd_finished)

@@ -1752,6 +1752,18 @@ module qsc_tb;
     end
   endtask
 
+  // A command held through a reset must be valid on the first edge at which the AXI4-Lite port
+  // may take it, and must complete.
+  function automatic void first_axi_access(bit ok, bit [1:0] resp, string what);
+    if (!ok || resp != 2'b00)
+      fail($sformatf("%s: %s", what, ok ? $sformatf("answered %0d", resp) : "cut"));
+    else if (!u_axi.open_valid)
+      fail($sformatf("bench: %s was not valid on the first edge the port may take it", what));
+    else
+      note($sformatf("%s: taken %0d cycles after the first edge the port may take it", what,
+                     u_axi.ready_at - u_axi.opened_at));
+  endfunction
+
   task automatic test_resets();
     bit [31:0]       data;
     bit [1:0]        resp;
@@ -1762,10 +1774,20 @@ module qsc_tb;
     reg_write(REG_EPOCH_INTERVAL, 32'd2048);
 
     // DR-07 CORE RESET ALONE IN MID-TRAFFIC
+    // STATUS is read on the first edge the AXI4-Lite port may take, while the tags are cleared.
     fill_latency = 15;
     random_ops(800, 150);
     wait_cycles(150);
-    core_reset(24, 0);
+    fork
+      core_reset(24, 0);
+      begin
+        wait (!rst_core_n);
+        u_axi.read(REG_STATUS, data, resp, ok, 1'b1);
+      end
+    join
+    first_axi_access(ok, resp, "STATUS read as a core reset ends");
+    if (data != 32'h0)
+      fail($sformatf("STATUS %08h in the first AXI cycle after a core reset, expected 0", data));
     send(0, fresh_qid(3), OP_ENQUEUE);
     first_access(2, "core reset in mid-traffic");
     drain();
@@ -1775,7 +1797,8 @@ module qsc_tb;
       fail($sformatf("STATUS %08h after the first access, expected init_done and traffic_seen", data));
 
     // DR-09 CONFIGURATION RESET ALONE IN MID-TRAFFIC
-    // Hits on warm queues keep every port busy, so a stall shows at once.
+    // Hits on warm queues keep every port busy, so a stall shows at once. The counters and STATUS
+    // live on clk_core and must come through unchanged.
     warm_pool(2, 2);
     push_spread(400, 2, 2);
     random_ops(100, 150);
@@ -1784,11 +1807,16 @@ module qsc_tb;
     start = cycle;
     @(negedge clk_core);
     rst_cfg_n = 1'b0;
-    wait_cycles(20);
-    rst_cfg_n = 1'b1;
-    release_at = cycle;
-    u_axi.read(REG_EPOCH_INTERVAL, data, resp, ok);
-    if (!ok || resp != 0 || data != 32'd4096)
+    fork
+      begin
+        wait_cycles(20);
+        rst_cfg_n = 1'b1;
+        release_at = cycle;
+      end
+      u_axi.read(REG_EPOCH_INTERVAL, data, resp, ok, 1'b1);
+    join
+    first_axi_access(ok, resp, "EPOCH_INTERVAL read as a configuration reset ends");
+    if (data != 32'd4096)
       fail($sformatf("EPOCH_INTERVAL reads %0d after a configuration reset, expected 4096", data));
     if (u_axi.ready_at > release_at + 12)
       fail($sformatf("first AXI read taken %0d cycles after configuration reset release", u_axi.ready_at - release_at));
@@ -1798,6 +1826,34 @@ module qsc_tb;
                      accepted_sum() - accepted_before,
                      cycle - start));
     drain();
+    check_counters("after a configuration reset alone");
+    reg_expect(REG_STATUS, 32'h5, "STATUS after a configuration reset alone");
+
+    // DR-09 CONFIGURATION RESET ALONE WITH AXI TRAFFIC
+    random_ops(300, 150);
+    fork
+      begin
+        ok = 1'b1;
+        for (int i = 0; i < 40 && ok; i++) begin
+          u_axi.write(REG_EPOCH_INTERVAL, 32'd1500, 4'hF, resp, ok);
+          if (ok)
+            u_axi.read(REG_ID, data, resp, ok);
+          if (ok && data != ID_VALUE)
+            fail($sformatf("ID reads %08h", data));
+        end
+        u_axi.write(REG_EPOCH_INTERVAL, 32'd2500, 4'hF, resp, ok, 1'b1);
+      end
+      begin
+        wait_cycles(61);
+        rst_cfg_n = 1'b0;
+        wait_cycles(16);
+        rst_cfg_n = 1'b1;
+      end
+    join
+    first_axi_access(ok, resp, "EPOCH_INTERVAL written as a configuration reset ends");
+    reg_expect(REG_EPOCH_INTERVAL, 32'd2500, "EPOCH_INTERVAL written in the first AXI cycle after a configuration reset");
+    drain();
+    check_counters("after a configuration reset with AXI traffic");
 
     // DR-09 CORE RESET ALONE WITH AXI TRAFFIC
     random_ops(600, 150);
@@ -1810,17 +1866,18 @@ module qsc_tb;
           if (ok && data != ID_VALUE)
             fail($sformatf("ID reads %08h", data));
         end
+        u_axi.write(REG_EPOCH_INTERVAL, 32'd3500, 4'hF, resp, ok, 1'b1);
       end
       begin
         wait_cycles(97);
         core_reset(30, 0);
       end
     join
-    release_at = core_release_at;
+    first_axi_access(ok, resp, "EPOCH_INTERVAL written as a core reset ends");
+    reg_expect(REG_EPOCH_INTERVAL, 32'd3500, "EPOCH_INTERVAL written in the first AXI cycle after a core reset");
     u_axi.read(REG_ID, data, resp, ok);
     if (!ok || data != ID_VALUE)
       fail($sformatf("ID reads %08h after a core reset", data));
-    reg_expect(REG_EPOCH_INTERVAL, 32'd3000, "EPOCH_INTERVAL after a core reset with AXI traffic");
     check_counters("during tag initialisation after a core reset");
     first_access(0, "core reset with AXI traffic");
     drain();
@@ -2052,74 +2109,114 @@ module qsc_tb;
   localparam int EpochCycles      = 1024;
   localparam int FirstEpochCycles = 4096;
   localparam int SetupCycles      = 900;
+  localparam int TimingSetBase    = 100;
 
-  function automatic bit [16:0] probe_qid(int window, int line, int tag);
-    return qid_make(line % 8, line % 2, 100 + 4 * window + line / 8, tag);
+  // line n of a group lies in slice n % 8, so banks alternate from one line to the next
+  function automatic bit [16:0] probe_qid(int base, int line, int tag);
+    return qid_make(line % 8, line % 2, base + line / 8, tag);
   endfunction
 
-  task automatic probe_setup(int window);
+  task automatic probe_setup(int base, int lines = ProbeLines);
     int hits [4] = '{2, 1, 4, 4};
 
-    for (int line = 0; line < ProbeLines; line++) begin
+    for (int line = 0; line < lines; line++) begin
       int port = line % 4;
       for (int tag = 0; tag < 4; tag++)
-        send(port, probe_qid(window, line, tag), OP_ENQUEUE, 1);
+        send(port, probe_qid(base, line, tag), OP_ENQUEUE, 1);
       for (int tag = 0; tag < 4; tag++)
-        repeat (hits[tag]) send(port, probe_qid(window, line, tag), OP_ENQUEUE, 1);
+        repeat (hits[tag]) send(port, probe_qid(base, line, tag), OP_ENQUEUE, 1);
     end
     drain(3000);
   endtask
 
-  // Probe n must be taken at cycle first + n. boundary is the acceptance cycle of the first
-  // probe that saw the new epoch, zero when none did or when all did.
-  task automatic probe_window(int window, longint unsigned first, output longint unsigned boundary);
-    int    mark = link_log.size();
-    string victims = "";
+  // Probe n of a group must be taken at cycle first + n * spacing. last_old and first_new are
+  // the acceptance cycles of the last probe that saw the set-up's epoch and of the first that saw a
+  // later one, zero for none. ordered is clear when a probe saw the set-up's epoch after one that
+  // did not. With beyond set, probing stops that many probes after a new epoch is first seen.
+  task automatic probe_spread(string what, int base, int lines, longint unsigned first, int spacing, int beyond,
+                              output longint unsigned last_old, output longint unsigned first_new,
+                              output bit ordered, output string victims);
+    int mark = link_log.size();
+    int sent = lines;
+    int seen = -1;
 
-    boundary = 0;
+    last_old  = 0;
+    first_new = 0;
+    ordered   = 1'b0;
+    victims   = "";
     if (cycle + 2 > first) begin
-      fail($sformatf("epoch probe %0d: set-up ran until cycle %0d, past the window at %0d", window, cycle, first));
+      fail($sformatf("%s: set-up ran until cycle %0d, past the window at %0d", what, cycle, first));
       return;
     end
 
-    // Installs take read slots ahead of new requests, so fills wait until every probe has issued.
-    fill_latency = 200;
-    wait_cycles(int'(first - cycle) - 2);
-    for (int line = 0; line < ProbeLines; line++)
-      send(0, probe_qid(window, line, 4), OP_ENQUEUE, 1);
+    // Installs take read slots ahead of new requests, so in a short window fills wait until every
+    // probe has issued.
+    if (lines * spacing < 200)
+      fill_latency = 200;
+    for (int line = 0; line < lines && sent == lines; line++) begin
+      if (line == 0 || spacing > 1)
+        wait_cycles(int'(first + longint'(line * spacing) - 2 - cycle));
+      for (int earlier = 0; earlier < line && seen < 0; earlier++)
+        if (writeback_count(probe_qid(base, earlier, 0), mark) != 0)
+          seen = earlier;
+      if (beyond > 0 && seen >= 0 && line > seen + beyond)
+        sent = line;
+      else
+        send(0, probe_qid(base, line, 4), OP_ENQUEUE, 1);
+    end
     drain(3000);
     fill_latency = 8;
 
-    for (int line = 0; line < ProbeLines; line++) begin
+    ordered = 1'b1;
+    for (int line = 0; line < sent; line++) begin
       longint unsigned taken = 0;
-      bit              q0 = writeback_count(probe_qid(window, line, 0), mark) != 0;
-      bit              q1 = writeback_count(probe_qid(window, line, 1), mark) != 0;
+      bit              q0 = writeback_count(probe_qid(base, line, 0), mark) != 0;
+      bit              q1 = writeback_count(probe_qid(base, line, 1), mark) != 0;
 
       foreach (sb.answer_log[i])
-        if (sb.answer_log[i].rsp.qid == probe_qid(window, line, 4))
+        if (sb.answer_log[i].rsp.qid == probe_qid(base, line, 4))
           taken = sb.answer_log[i].accepted;
-      if (taken != first + line) begin
-        fail($sformatf("epoch probe %0d: line %0d taken at cycle %0d, expected %0d", window, line, taken,
-                       first + line));
+      if (taken != first + longint'(line * spacing)) begin
+        fail($sformatf("%s: line %0d taken at cycle %0d, expected %0d", what, line, taken,
+                       first + longint'(line * spacing)));
+        ordered = 1'b0;
+        victims = "";
         return;
       end
       if (q0 == q1) begin
-        fail($sformatf("epoch probe %0d: line %0d wrote back %s", window, line,
-                       q0 ? "both Q0 and Q1" : "neither Q0 nor Q1"));
+        fail($sformatf("%s: line %0d wrote back %s", what, line, q0 ? "both Q0 and Q1" : "neither Q0 nor Q1"));
+        ordered = 1'b0;
+        victims = "";
         return;
       end
-      if (q1 && boundary != 0) begin
-        fail($sformatf("epoch probe %0d: line %0d evicted Q1 after a line that saw the new epoch", window, line));
-        return;
-      end
-      if (q0 && boundary == 0)
-        boundary = taken;
+      if (q1 && first_new != 0)
+        ordered = 1'b0;
+      if (q1 && first_new == 0)
+        last_old = taken;
+      if (q0 && first_new == 0)
+        first_new = taken;
       victims = {victims, q0 ? "0" : "1"};
     end
-    note($sformatf("epoch probe %0d: victims %s from cycle %0d", window, victims, first));
+    note($sformatf("%s: victims %s from cycle %0d", what, victims, first));
+  endtask
 
-    if (boundary == 0 || boundary == first) begin
-      fail($sformatf("epoch probe %0d: no epoch boundary inside cycles %0d to %0d (victims %s)", window, first,
+  // boundary is the acceptance cycle of the first probe that saw the new epoch, zero when none
+  // did or when all did.
+  task automatic probe_window(string what, int base, longint unsigned first, output longint unsigned boundary);
+    longint unsigned last_old;
+    bit              ordered;
+    string           victims;
+
+    probe_spread(what, base, ProbeLines, first, 1, 0, last_old, boundary, ordered, victims);
+    if (victims.len() == 0) begin
+      boundary = 0;
+      return;
+    end
+    if (!ordered) begin
+      fail($sformatf("%s: a line evicted Q1 after a line that saw the new epoch (victims %s)", what, victims));
+      boundary = 0;
+    end else if (boundary == 0 || boundary == first) begin
+      fail($sformatf("%s: no epoch boundary inside cycles %0d to %0d (victims %s)", what, first,
                      first + ProbeLines - 1, victims));
       boundary = 0;
     end
@@ -2145,9 +2242,9 @@ module qsc_tb;
     else
       wait_cycles(int'(expected - SetupCycles - cycle));
 
-    probe_setup(0);
+    probe_setup(TimingSetBase);
     first = expected - ProbeLines / 2;
-    probe_window(0, first, boundary);
+    probe_window("epoch probe 0", TimingSetBase, first, boundary);
     if (boundary == 0)
       return;
     note($sformatf("epoch boundary %0d at cycle %0d, %0d after core reset release", epoch, boundary,
@@ -2158,13 +2255,96 @@ module qsc_tb;
     expected = boundary + 4 * EpochCycles;
     first = first + 4 * EpochCycles + ((boundary - (first + ProbeLines / 2)) & ~64'd1);
     wait_cycles(int'(expected - EpochCycles + 32 - cycle));
-    probe_setup(1);
-    probe_window(1, first, later);
+    probe_setup(TimingSetBase + 4);
+    probe_window("epoch probe 1", TimingSetBase + 4, first, later);
     if (later == 0)
       return;
     if (later != expected)
       fail($sformatf("epoch boundaries at cycles %0d and %0d, %0d apart, expected %0d for four epochs of %0d",
                      boundary, later, later - boundary, 4 * EpochCycles, EpochCycles));
+  endtask
+
+  // DEFAULT EPOCH INTERVAL
+  // Nothing fixes where the first boundary falls after a core reset, so it is found to 64 cycles
+  // by probes spread over a whole interval, and the next one to 8 cycles. The two after that are
+  // placed to the cycle and must lie exactly DefaultEpochCycles apart. A boundary during the
+  // spread's set-up can leave lines with mixed ranks, so the spread is repeated once when its
+  // first probe already saw a new epoch or its victims are out of order.
+  localparam int DefaultEpochCycles = 4096;
+  localparam int SpreadSpacing      = 64;
+  localparam int SpreadLines        = DefaultEpochCycles / SpreadSpacing + 2;
+  localparam int NarrowSpacing      = 8;
+  localparam int DefaultSetBase     = TimingSetBase + 8;
+
+  task automatic test_epoch_default();
+    longint unsigned last_old, first_new, first, boundary, later, expected;
+    bit              ordered;
+    string           victims;
+    int              base = DefaultSetBase;
+    int              lines;
+
+    wait_init_done();
+
+    // SPREAD OVER ONE INTERVAL
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      probe_setup(base, SpreadLines);
+      probe_spread("default epoch, spread", base, SpreadLines, cycle + 8, SpreadSpacing, 2, last_old, first_new,
+                   ordered, victims);
+      base += (SpreadLines + 7) / 8;
+      if (victims.len() == 0)
+        return;
+      if (ordered && last_old != 0)
+        break;
+    end
+    if (!ordered || last_old == 0 || first_new == 0) begin
+      fail($sformatf("default epoch: no single boundary in the spread (victims %s)", victims));
+      return;
+    end
+    note($sformatf("default epoch: boundary within cycles %0d to %0d, %0d to %0d after core reset release",
+                   last_old + 1, first_new, last_old + 1 - core_release_at, first_new - core_release_at));
+
+    // TO 8 CYCLES, ONE INTERVAL LATER
+    lines = int'((first_new - last_old) / NarrowSpacing) + 3;
+    first = last_old + DefaultEpochCycles - NarrowSpacing;
+    wait_cycles(int'(first - SetupCycles - cycle));
+    probe_setup(base, lines);
+    probe_spread("default epoch, narrow", base, lines, first, NarrowSpacing, 0, last_old, first_new, ordered,
+                 victims);
+    base += (lines + 7) / 8;
+    if (victims.len() == 0)
+      return;
+    if (!ordered || last_old == 0 || first_new == 0) begin
+      fail($sformatf("default epoch: no single boundary in cycles %0d to %0d, one interval of %0d after the spread's",
+                     first, first + longint'((lines - 1) * NarrowSpacing), DefaultEpochCycles));
+      return;
+    end
+
+    // TO THE CYCLE, TWICE
+    // The narrow probes wait 0 or 1 cycle for their read slot, the window's probes all alike, so
+    // the window reaches a few cycles past the narrow bounds on either side.
+    first = last_old + DefaultEpochCycles - 3;
+    wait_cycles(int'(first - SetupCycles - cycle));
+    probe_setup(base);
+    probe_window("default epoch probe 0", base, first, boundary);
+    base += ProbeLines / 8;
+    if (boundary == 0)
+      return;
+    note($sformatf("default epoch boundary at cycle %0d, %0d after core reset release", boundary,
+                   boundary - core_release_at));
+
+    expected = boundary + DefaultEpochCycles;
+    first = first + DefaultEpochCycles + ((boundary - (first + ProbeLines / 2)) & ~64'd1);
+    wait_cycles(int'(first - SetupCycles - cycle));
+    probe_setup(base);
+    probe_window("default epoch probe 1", base, first, later);
+    if (later == 0)
+      return;
+    if (later != expected)
+      fail($sformatf("default epoch boundaries at cycles %0d and %0d, %0d apart, expected %0d", boundary, later,
+                     later - boundary, DefaultEpochCycles));
+    else
+      note($sformatf("default epoch boundaries at cycles %0d and %0d, %0d apart", boundary, later,
+                     later - boundary));
   endtask
 
   // RANDOM
@@ -2252,10 +2432,12 @@ module qsc_tb;
       "resets":    test_resets();
       "registers": test_registers();
       "epochs": begin
+        test_epoch_default();
         test_epochs();
         test_epoch_timing();
       end
-      "epoch_timing": test_epoch_timing();
+      "epoch_timing":  test_epoch_timing();
+      "epoch_default": test_epoch_default();
       "bist_macro":   bist_one_macro();
       "random":    test_random();
       default:     fail({"unknown test ", test_name});
