@@ -5,6 +5,11 @@
 # after routing mends what is left at each corner on its own.
 set ::env(HOLD_SLACK_MARGIN) 5
 
+# SETUP MARGIN AFTER GLOBAL ROUTING
+# The hold buffers that follow the setup repair cost the link unit's gather 40 ps (out_word[22] from
+# -22.5 to -61.9 ps, run 31's first try), so setup is repaired to 20 ps first.
+set ::env(SETUP_SLACK_MARGIN) 20
+
 # ROUTING RESOURCES ON M2 AND M3
 # The platform takes a quarter of every layer's tracks. By that count M2 had room to spare, yet the
 # router's first pass left half its violations on M2 and a quarter on M3, where cells' pins need the
