@@ -23,10 +23,10 @@ ORFS_HOME = $(or $(FLOW_HOME),$(error FLOW_HOME must point at the OpenROAD-flow-
 ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) \
     FLOW_VARIANT=$(SLICE_VARIANT) $(if $(SLICE_RTL),SLICE_RTL='$(SLICE_RTL)')
-# The top runs on 7 threads up to global routing, beside the slice's own run, and its detailed routing
-# takes 14, since it needs about 5 CPU hours a pass (run 15). Each stage repeats exactly only at its
-# own fixed count.
-TOP_CORES = 7
+# The top runs on 14 threads, after the slice (make views runs the levels one after the other); its
+# detailed routing needs about 5 CPU hours a pass (run 15). Each stage repeats exactly only at its own
+# fixed count. Runs 18 to 28 took 7 threads up to global routing, beside the slice's own run.
+TOP_CORES = 14
 TOP_ROUTE_CORES = 14
 TOP_ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) DONT_USE_CELLS='$(FLOW_DONT_USE)' DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_top/config.mk WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=$(TOP_VARIANT) $(if $(TOP_RTL),TOP_RTL='$(TOP_RTL)') SLICE_VARIANT=$(SLICE_VARIANT) \
