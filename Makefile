@@ -2,21 +2,29 @@ SIGNOFF_CORES ?= 12
 
 include flow/flow.mk
 
-.PHONY: test function early checks four-state model signoff views clean-signoff flat-timing
+.PHONY: test function function-top function-slice early early-slice early-top checks four-state model signoff views clean-signoff flat-timing
 
 # CI
 test:
 	tests/ci.sh
 
-function:
+function: function-top function-slice
+
+function-top:
 	signoff run signoff/qsc_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_top_function
+
+function-slice:
 	signoff run signoff/qsc_slice.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_slice_function
 
 four-state:
 	tests/four_state/run.sh build/four_state
 
-early:
+early: early-slice early-top
+
+early-slice:
 	signoff run signoff/qsc_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early_slice
+
+early-top:
 	signoff run signoff/qsc_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/signoff/early_top
 
 # PROTOCOL MODELS (outside CI)
