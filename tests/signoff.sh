@@ -25,8 +25,9 @@ step() {
 }
 
 # Only SIGNOFF PASS counts: an open item fails the step here, and the pending list says why.
+# SIGNOFF_RECORD=1 renews runs/signoff.csv after a change that moves the main figures.
 signoff_level() {
-    signoff run signoff/$1.toml -j $2
+    signoff run signoff/$1.toml -j $2 ${SIGNOFF_RECORD:+--record}
     python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' build/signoff/$1/report.json
 }
 
