@@ -42,7 +42,9 @@ set moved {}
 # routes read from the layout, runs 13 and 17), then hold with a 10 ps margin. Unchanged cells are
 # locked while the legaliser runs.
 repair_design -slew_margin 20 -verbose
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+# Setup goes to a 10 ps margin over every failing endpoint: after global routing the gather read
+# -73.8 ps where the repair before its incremental routes had left -3.5 (run 31).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 10 -verbose
 set locked {}
 foreach inst [$block getInsts] {
