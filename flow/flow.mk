@@ -2,6 +2,14 @@ FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 FLOW_CORES = 8
 
+# ECO INPUTS BY CONTENT
+# The ECO rules take their scripts through copies in the build folder that are rewritten only when
+# their content differs, so that a new checkout does not send a routed result through its ECO again.
+eco_input = $(shell mkdir -p $(FLOW_REPO)/build/flow/eco_inputs && \
+    { cmp -s $(FLOW_REPO)/$(1) $(FLOW_REPO)/build/flow/eco_inputs/$(subst /,_,$(1)) || \
+      cp $(FLOW_REPO)/$(1) $(FLOW_REPO)/build/flow/eco_inputs/$(subst /,_,$(1)); } && \
+    echo $(FLOW_REPO)/build/flow/eco_inputs/$(subst /,_,$(1)))
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on ORFS's command line. DFFHQx4 is barred
 # because it has no scan twin. SDF* and ICG* stay barred for the resizer, which leaves the hand-placed
 # gates and the swapped scan flops alone.
@@ -79,7 +87,7 @@ SLICE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WOR
 slice-eco: slice-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_ECO_RESULTS)/6_final.gds
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(FLOW_REPO)/flow/slice_eco.tcl
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(call eco_input,flow/slice_eco.tcl)
 	mkdir -p $(SLICE_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
@@ -93,7 +101,7 @@ SLICE_VT_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK
 slice-eco-vt: slice-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_VT_RESULTS)/6_final.gds
 
-$(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/flow/slice_eco_vt.tcl
+$(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(call eco_input,flow/slice_eco_vt.tcl)
 	mkdir -p $(SLICE_VT_RESULTS)
 	for ext in odb sdc spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$ext $(SLICE_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_VT_RESULTS)/5_route.sdc
@@ -192,7 +200,7 @@ TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco SLICE_V
 top-eco: top-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(FLOW_REPO)/flow/top_eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl)
 	mkdir -p $(TOP_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -207,7 +215,7 @@ TOP_VT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_vt SLICE
 top-eco-vt: top-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_VT_RESULTS)/6_final.gds
 
-$(TOP_VT_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(FLOW_REPO)/flow/top_eco_vt.tcl $(FLOW_REPO)/flow/top_grid.tcl
+$(TOP_VT_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_vt.tcl) $(call eco_input,flow/top_grid.tcl)
 	mkdir -p $(TOP_VT_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/5_route.sdc
@@ -223,7 +231,7 @@ TOP_FLAT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_flat S
 top-eco-flat: top-eco-vt
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_FLAT_RESULTS)/6_final.gds
 
-$(TOP_FLAT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_final.gds $(FLOW_REPO)/flow/top_eco_flat.tcl $(FLOW_REPO)/flow/qsc_top/flat_hold_endpoints.txt
+$(TOP_FLAT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_flat.tcl) $(call eco_input,flow/qsc_top/flat_hold_endpoints.txt)
 	mkdir -p $(TOP_FLAT_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_VT_RESULTS)/6_final.$$ext $(TOP_FLAT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_VT_RESULTS)/6_final.sdc $(TOP_FLAT_RESULTS)/5_route.sdc
@@ -237,7 +245,7 @@ TOP_FLAT_VT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_fla
 top-eco-flat-vt: top-eco-flat
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_FLAT_VT_RESULTS)/6_final.gds
 
-$(TOP_FLAT_VT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/6_final.gds $(FLOW_REPO)/flow/top_eco_flat_vt.tcl
+$(TOP_FLAT_VT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_flat_vt.tcl)
 	mkdir -p $(TOP_FLAT_VT_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_FLAT_RESULTS)/6_final.$$ext $(TOP_FLAT_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_FLAT_RESULTS)/6_final.sdc $(TOP_FLAT_VT_RESULTS)/5_route.sdc
