@@ -44,7 +44,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(ORFS_HOME) DONT_USE_CELLS='$(FLOW_D
 .PHONY: slice-synth slice-outline slice-floorplan slice-place slice-cts slice-views slice-checks slice-image
 .PHONY: slice-timing slice-cts-image slice-route slice-final slice-eco slice-eco-vt
 .PHONY: top-synth top-outline top-floorplan top-place top-checks top-timing top-image
-.PHONY: top-cts top-route top-final top-eco top-eco-vt top-eco-flat top-eco-flat-vt top-bumps top-views slice-sdc
+.PHONY: top-cts top-route top-final top-eco top-eco-vt top-bumps top-views slice-sdc
 
 # SLICE
 slice-synth:
@@ -222,35 +222,6 @@ $(TOP_VT_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(call eco_input,f
 	ECO_VT_STEP=choose $(TOP_VT_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt_choose run
 	ECO_VT_STEP=apply $(TOP_VT_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt_apply run
 	$(TOP_VT_ORFS) do-6_final.sdc do-6_report do-gds
-
-# ECO for flat timing on the threshold round's layout, as the variant eco_flat (flow/top_eco_flat.tcl):
-# a buffer beside each slice's reset pin and a delay buffer before each top hold endpoint
-# of flow/qsc_top/flat_hold_endpoints.txt (scripts/flat_endpoints.sh), then every net routed again.
-TOP_FLAT_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco_flat
-TOP_FLAT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_flat SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
-top-eco-flat: top-eco-vt
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_FLAT_RESULTS)/6_final.gds
-
-$(TOP_FLAT_RESULTS)/6_final.gds: $(TOP_VT_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_flat.tcl) $(call eco_input,flow/qsc_top/flat_hold_endpoints.txt)
-	mkdir -p $(TOP_FLAT_RESULTS)
-	for ext in odb sdc spef; do cp $(TOP_VT_RESULTS)/6_final.$$ext $(TOP_FLAT_RESULTS)/6_eco_start.$$ext || exit 1; done
-	cp $(TOP_VT_RESULTS)/6_final.sdc $(TOP_FLAT_RESULTS)/5_route.sdc
-	$(TOP_FLAT_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_flat.tcl RUN_LOG_NAME_STEM=6_eco_flat run
-	$(TOP_FLAT_ORFS) do-6_final.sdc do-6_report do-gds
-
-# Threshold swaps on the reset tree of the flat-timing ECO's layout, as the variant eco_flat_vt
-# (flow/top_eco_flat_vt.tcl): no wire changes.
-TOP_FLAT_VT_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco_flat_vt
-TOP_FLAT_VT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_flat_vt SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
-top-eco-flat-vt: top-eco-flat
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_FLAT_VT_RESULTS)/6_final.gds
-
-$(TOP_FLAT_VT_RESULTS)/6_final.gds: $(TOP_FLAT_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_flat_vt.tcl)
-	mkdir -p $(TOP_FLAT_VT_RESULTS)
-	for ext in odb sdc spef; do cp $(TOP_FLAT_RESULTS)/6_final.$$ext $(TOP_FLAT_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
-	cp $(TOP_FLAT_RESULTS)/6_final.sdc $(TOP_FLAT_VT_RESULTS)/5_route.sdc
-	$(TOP_FLAT_VT_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_flat_vt.tcl RUN_LOG_NAME_STEM=6_eco_flat_vt run
-	$(TOP_FLAT_VT_ORFS) do-6_final.sdc do-6_report do-gds
 
 # The top's result is the threshold round's layout (TOP_RESULT_VARIANT); its views are written from
 # that layout, with the slice's result views: make top-views after make top-eco-vt.

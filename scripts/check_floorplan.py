@@ -421,7 +421,12 @@ def main():
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    sync_file = os.path.join(os.path.dirname(os.path.abspath(database_file)), "sync_instances.txt")
+    # Synthesis writes the synchroniser list into the base variant's results; an ECO variant's
+    # database takes it from there, since no ECO adds or removes a synchroniser.
+    results = os.path.dirname(os.path.abspath(database_file))
+    sync_file = os.path.join(results, "sync_instances.txt")
+    if not os.path.exists(sync_file):
+        sync_file = os.path.join(os.path.dirname(results), "base", "sync_instances.txt")
     if block.getName() == "qsc_top":
         check_top_floorplan(block, dbu)
         check_top_scan(block, sync_file)

@@ -32,16 +32,11 @@ signoff_level() {
 }
 
 # SIGN-OFF COMMAND
-# The two levels run side by side: the top reads the slice's views and GDS, not its sign-off.
-slice_cores=$(( cores / 3 > 0 ? cores / 3 : 1 ))
-top_cores=$(( cores - slice_cores > 0 ? cores - slice_cores : 1 ))
-( step signoff_slice signoff_level qsc_slice $slice_cores > $logs/signoff_slice.result ) &
-slice_job=$!
+# The slice runs whole before the top: the top's levels check and its power take the slice's own
+# passing run. Run side by side, the top counted each slice at 0 mW and failed levels (run 31).
+step signoff_slice signoff_level qsc_slice $cores
 step top_bumps make top-bumps
-step signoff_top signoff_level qsc_top $top_cores
-wait $slice_job
-cat $logs/signoff_slice.result
-grep -q "^PASS" $logs/signoff_slice.result && passed=$((passed + 1)) || failed=$((failed + 1))
+step signoff_top signoff_level qsc_top $cores
 
 # OWN CHECKS
 step four_state tests/four_state/run.sh build/four_state
