@@ -39,7 +39,80 @@ Configuration and BIST
 - A reset of one domain alone leaves EPOCH_INTERVAL and the slices' copy of it different. Write the register again after either reset alone to make the two agree.
 - BIST may be started only after a core reset and before the first update request. It destroys the cached contents, so it is a power-on or maintenance step.
 
+Hand-off views
+--------------
+
+``make views`` builds both levels from a clean checkout and collects their views in ``build/handoff/``. Each timing view is written in a session of its own, one corner at a time, from the final layout with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - qsc_top
+     - qsc_slice
+   * - Layout
+     - ``qsc_top.gds``, with the slices merged
+     - ``qsc_slice.gds``
+   * - Abstract
+     - ``qsc_top.lef``
+     - ``qsc_slice.lef``
+   * - Timing views
+     - ``qsc_top_slow.lib``, ``qsc_top_typical.lib``, ``qsc_top_fast.lib``
+     - ``qsc_slice_slow.lib``, ``qsc_slice_typical.lib``, ``qsc_slice_fast.lib``
+   * - Netlist
+     - ``qsc_top.v``
+     - ``qsc_slice.v``
+   * - Parasitics
+     - ``qsc_top.spef``
+     - ``qsc_slice.spef``
+   * - Constraints
+     - ``qsc_top_func.sdc``, ``qsc_top_shift.sdc``
+     - ``qsc_slice_func.sdc``, ``qsc_slice_shift.sdc``
+
+The timing views are written with no driving cell on the inputs and the SDC's 4 fF on the outputs. Their setup times are read at an input slew of 150 ps and their hold times at an ideal input slew, and every input carries a max_transition of 150 ps, so a parent that keeps its pins under that slew gets setup and hold times that are not optimistic. Each output has one delay table, the latest path with the block's own late derate of 1.05. A parent must take an early derate of 0.95 / 1.05 on the block (as ``constraints/qsc_top.sdc`` does for the slices) and keep its own late derate, which then counts the block's twice on setup.
+
+The slice's clock insertion delay, from its clk_core pin to its registers and macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest (ps)
+     - Latest (ps)
+   * - slow (SS)
+     - 208.6
+     - 310.9
+   * - typical (TT)
+     - 162.9
+     - 252.3
+   * - fast (FF)
+     - 136.3
+     - 218.9
+
+The slice's mean register latency at the slow corner is 302 ps (sign-off), and the top's trunk brings every slice's clock pin to the top's register tree less that mean.
+
 Scan
 ----
 
+- In shift mode scan_en and test_mode have one 10 ns cycle between levels. The tester drives them within 450 ps of clk_core at the ports, the top's tree brings them to every slice pin within 1,500 ps of the port, and the slice's view times the rest against its own setup arcs. Sign-off holds both pins in every mode, so ``scripts/scan_enable_budget.tcl`` checks this budget on the top's layout in ``make signoff``.
+
 - Chains 0 to 7 are on clk_core and chain N runs through slice N, after one plain register at the top (scan_head_q[N]) that shifts in every mode. Chain 8 holds the clk_cfg flip-flops. Scan flip-flops invert their scan data (ASAP7's scan flip-flop has only an inverted output), so a chain's length and the polarity of each flip-flop come with the scan description that the flow writes.
+
+Supplies and bumps
+------------------
+
+- qsc_top has one supply pair, VDD (0.7 V) and VSS, brought in from 80 bumps in an 8 x 10 array on a 50 um pitch, VDD and VSS alternating, over M9 straps of 1.92 um on a 6.0 um pitch for each net. The M8 and M9 grid is drawn in the top's own layout; the package must land one bump on every site of ``signoff/qsc_top_bumps.toml``.
+- The top's static drop budget is 1.9% and the slice's 0.4% at peak, 2.3% in all, which is 2.9% at 1.25 times peak against the chip's 3%. doc/ir_report.rst gives the measured drops, the power they rest on and the workload.
+
+Power
+-----
+
+- At the peak workload (four update ports offered every cycle, 3.34 updates and 0.91 link messages a cycle taken) the block draws about «POWER» mW at the typical corner. Most of it is in the 80 macros, whose view is typical only and whose figure includes the specification's 3 mW estimate for each, so the figure is an estimate.
+
+Known weaknesses
+----------------
+
+- The top is not signed off: the link unit's message pick misses setup by 16.0 ps at the slow corner (run 31), and 67 clk_cfg register clock pins have up to 102.5 ps of slew at the typical corner against 60 ps.
+- About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).
+- The macros have a typical-only timing and power view. Their timing carries a wider derate (0.90 / 1.10) in both levels' SDCs, and every power and IR figure that includes them is an estimate.
+- The hierarchical reading puts a slice's clock about 5 ps later than flat timing, because the top's timing lumps the slice's 16 fF clock pin. Flat timing (``make flat-timing``) reads both levels together and is the reference for paths that cross a slice edge.

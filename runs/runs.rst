@@ -354,8 +354,41 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router violations, DRC and LVS pass at both levels
      - slice 32,630; top 41,678
      - slice 60%; top 85% with the slices
+   * - 29 hold and scan-input buffers by endpoint class (analysis of run 28's layouts)
+     - 0ac992d
+     - both
+     - analysis only
+     - 
+     - 
+     - slice +7.6, top +1.7 (FF, as sign-off)
+     - 
+     - 
+     - slice 6,073 + 1,754; top 9,395 + 2,020 buffers
+     - 
+   * - 30 bench: default epoch interval against a second boundary, AXI4-Lite access on the first edge after each reset
+     - 0ac992d
+     - both
+     - bench, coverage, mutants on RTL; slice gatesim on run 28's netlists (24 of 24)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 31 top rebuilt: reset registers by slice, slice views at 150 ps input slew, early derate 0.95/1.05 on the slices, trunk delay cells behind a pin buffer, 20 ps setup margins
+     - 7bfb40d
+     - top (slice of run 28)
+     - GDS, ECO and threshold round, whole sign-off at both levels (SIGNOFF PASS qsc_slice, 29 checks; qsc_top fails slack, clocks, gatesim, levels, record); flat timing agrees with sign-off
+     - top -16.0 (sign-off and flat, SS, the link unit's message pick); GRT report -73.8
+     - -42.7
+     - top passes at every corner; flat +5.3 (SS), +6.6 (FF)
+     - none
+     - 0 router violations, DRC and LVS pass
+     - top 43,413
+     - top 85.2% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -385,3 +418,6 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _26_bench_survivors.rst: 26_bench_survivors.rst
 .. _27_rebuild.rst: 27_rebuild.rst
 .. _28_rebuild_signoff.rst: 28_rebuild_signoff.rst
+.. _29_hold_buffers.rst: 29_hold_buffers.rst
+.. _30_bench_reset_epoch.rst: 30_bench_reset_epoch.rst
+.. _31_top_reset_views.rst: 31_top_reset_views.rst
