@@ -107,7 +107,7 @@ Supplies and bumps
 Power
 -----
 
-- At the peak workload (four update ports offered every cycle, 3.34 updates and 0.91 link messages a cycle taken) the block draws about «POWER» mW at the typical corner. Most of it is in the 80 macros, whose view is typical only and whose figure includes the specification's 3 mW estimate for each, so the figure is an estimate.
+- At the peak workload (four update ports offered every cycle, 3.34 updates and 0.91 link messages a cycle taken) the block draws about 555 mW at the typical corner (555.3 mW in run 31), 541 mW of it in the eight slices. Most of it is in the 80 macros, whose view is typical only and whose figure includes the specification's 3 mW estimate for each, so the figure is an estimate.
 
 Known weaknesses
 ----------------

@@ -5,7 +5,7 @@ Hardwood-QSC is built in ASAP7 at 1.0 GHz and 0.7 V as one top level (qsc_top) h
 
    python3 scripts/ir_report.py SLICE_FOLDER TOP_FOLDER doc/ir_report_tables.rst
 
-The script stops with a message, and writes nothing, when a file or a section that it needs is missing or a line cannot be parsed.
+The script stops with a message, and writes nothing, when a file or a section that it needs is missing or a line cannot be parsed. Run 31 rebuilt the top (commit 7bfb40d): its power, IR and levels items, run after the slice's sign-off, read 555.3 mW and 1.198% on VDD and 1.216% on VSS, within 0.01% of the tables below, which the script was not run on again because that partial run's report holds no period.
 
 Power grid
 ----------

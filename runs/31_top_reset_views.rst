@@ -102,7 +102,7 @@ Sign-off and own checks
 
 - The slice repeats run 28 on its unchanged layout with the new bench: setup +6.2 ps, hold +7.6 ps, 67.6 mW, IR 0.367%, die 20,748.9 um2 under the new goal of 20,800, gatesim 24 of 24, mutants 96.7% and 95%, record within 2% of run 21.
 - The top passes DRC (56 minutes), LVS, routing, equivalence, electrical (the slice inputs' 150 ps limit among them), hold at every corner and mode, bench, coverage, mutants (93.3% and 95%), faults and the die-area goal (206,559 um2 under 207,000).
-- levels and the top's power failed because the two levels ran side by side: the top's check found no finished slice run, and its power counted each slice at 0 mW (14.3 mW in all, against 555.7 in run 28), so its IR figures of this run are void. ``tests/signoff.sh`` runs the slice first again. ``signoff run --only levels,power,ir`` after the slice's run gave «POWERRUN».
+- levels and the top's power failed because the two levels ran side by side: the top's check found no finished slice run, and its power counted each slice at 0 mW (14.3 mW in all, against 555.7 in run 28), so its IR figures of this run are void. ``tests/signoff.sh`` runs the slice first again. ``signoff run --only levels,power,ir`` after the slice's run gave levels PASS, 555.3 mW (541.0 mW in the slices) and IR 1.198% on VDD at u_slice_0 and 1.216% on VSS at u_slice_5 against 1.9%. ``scripts/ir_report.py`` stops on that partial run's report, which has no period_ns, so doc/ir_report.rst keeps run 28's tables (555.7 mW, 1.199% and 1.216%).
 - Flat timing, run by hand with make flat-timing's inputs: func SS setup -16.0 ps (the gather above, 6 endpoints) and hold +5.3 ps, func FF +173.3 / +6.6 ps, shift SS +722.8 / +17.5 ps, shift FF +828.0 / +6.6 ps; 0 unannotated drivers with a load. Editing ``tests/signoff.sh`` while it ran made it skip its own flat-timing and scan-enable steps, which were then run by hand.
 - Scan shift on the final netlists: slice 2 of 2 chains, top 9 of 9 (46,140 scan flops, 8 head registers, 584 clock gates with SE checked). Four-state passes. Vt share: slice 6.95%, top 8.27% SLVT.
 - Scan enable budget: the top's tree brings scan_en and test_mode to every slice pin within 597.8 ps of the port (share 1,500 ps), 7,084 endpoints, worst slack 8,312.5 ps at the 10 ns shift period.

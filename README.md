@@ -22,7 +22,7 @@ Release 1.0 is not made yet: the slice is signed off, the top is not. The top wa
 | slice at 56% utilization, rectangular | 55.3% after placement, 59.7% at the end; core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 28 |
 | slice cells about 26,000 | 32,630 standard cells, 6,073 of them hold buffers and 1,754 scan-input buffers (runs/29_hold_buffers.rst) | 28 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.2% with the slices; 43,413 standard cells, 10,322 of them hold buffers and 2,123 scan-input buffers | 31, 7bfb40d |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | «IR» | 28 (slice); 31 (top) |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.363% on VDD and 0.367% on VSS at 67.6 mW; top 1.198% on VDD and 1.216% on VSS at 555.3 mW (`signoff run --only levels,power,ir` after the slice's run), 80 bumps; 1.98% at 1.25 x peak in all (doc/ir_report.rst, from run 28's 555.7 mW) | 28 and 31 (slice); 31 (top) |
 | routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (56 minutes) and LVS pass | 28; 31 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
 | mutants | top 93.3% of all and 95% of control, slice 96.7% and 95% (at least 85% and 70%) | 31, 7bfb40d |
@@ -43,9 +43,9 @@ Every result is rebuilt by make from committed files, with `FLOW_HOME` pointing 
 
     make signoff
 
-It runs `make views` (both levels to GDS and the hand-off views in `build/handoff/`), then `tests/signoff.sh`: `signoff` on both levels side by side, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, the scan enable budget, and the floorplan and Vt checks. Only SIGNOFF PASS at both levels and every own check passing counts. After a change that moves the main figures, `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`.
+It runs `make views` (both levels to GDS and the hand-off views in `build/handoff/`), then `tests/signoff.sh`: `signoff` on the slice and then on the top, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, the scan enable budget, and the floorplan and Vt checks. Only SIGNOFF PASS at both levels and every own check passing counts. After a change that moves the main figures, `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`.
 
-On this machine (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28), and the top about 3 h 20 min from synthesis to its result (run 31). The sign-off runs take about 50 minutes at each level, side by side.
+On this machine (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28), and the top 2 h 34 min from synthesis to its result on 14 threads (run 31). Sign-off takes about 47 minutes for the slice and 56 for the top (DRC most of it), one after the other.
 
 | Target | What it does |
 | --- | --- |
