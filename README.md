@@ -73,7 +73,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level.
+It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level. CI passed on the ninth session's landing in 34 minutes, with the steps one after the other. The side-by-side steps (commit 2541919) were timed one step at a time beside a layout run, which puts a whole pass at about 16 to 19 minutes; no CI pass or clean-clone run of them has been timed yet.
 
 ## Layout
 
