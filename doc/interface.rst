@@ -201,7 +201,7 @@ Memory link
    * - 95:94
      - type: 1 fill request, 2 write-back (both block to controller), 3 fill (controller to block); 0 is never sent
 
-The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. The block registers its link inputs, so a credit or a fill takes effect one cycle after it arrives. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits once its tag initialisation has ended (at least 512 cycles after reset) and one more for each fill that it has taken from its fill buffer. It can hold at most 255 message credits: the controller must not grant more than that beyond the messages sent.
+The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. The block registers its link inputs, so a credit or a fill takes effect one cycle after it arrives. A message that waits for a credit leaves four cycles after the credit arrives: one cycle to register the credit, one to count it, and two for the pick. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits once its tag initialisation has ended (at least 512 cycles after reset) and one more for each fill that it has taken from its fill buffer. It can hold at most 255 message credits: the controller must not grant more than that beyond the messages sent.
 
 The controller must process messages for one queue in link order: a fill request that follows a write-back of the same queue is answered with the written-back word. A fill answers a fill request with the current word of that queue.
 

@@ -50,7 +50,7 @@ Each update port has an ingress register with a two-entry skid buffer at the wes
 
 Each slice answers into its own response queue at the port end of the spine. The slice holds credits for that queue (8 at reset) and issues an operation that will answer only while it holds one, so stage W never waits. Each port takes one response a cycle from the heads of the eight queues whose heads are its own, round robin, into a two-entry output buffer. A port that holds rsp_ready low blocks the queues whose heads are its own.
 
-The link unit at the east edge registers the link inputs (mem_req_credit, mem_rsp_valid, mem_rsp_data) before any logic, so a credit counts and a fill is taken one cycle after it arrives. It takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
+The link unit at the east edge registers the link inputs (mem_req_credit, mem_rsp_valid, mem_rsp_data) before any logic, so a credit counts and a fill is taken one cycle after it arrives. It takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). The pick takes two cycles: in the first, the arbiter grants a queue, which pops, takes a credit and returns the slice's queue credit, while each queue's head is copied into a pick register beside it; in the second, the registered grant selects one pick register into the message register, which drives the port. A message therefore leaves two cycles after its grant, in grant order. In one cycle, the path from a queue's read pointer through the arbiter and the select of eight heads across the spine missed setup by 16.0 ps at the slow corner (runs/ 31). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
 
 The AXI4-Lite block runs on clk_cfg. It takes one write and one read at a time, so writes are at least three clk_cfg cycles apart. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. Start and clear commands cross to clk_core as a one-cycle clk_cfg strobe and act once, on its first clk_core cycle.
 

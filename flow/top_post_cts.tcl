@@ -3,6 +3,7 @@
 # register (821 ps of register latency against 340 ps at the slice pins in a trial). The slices then
 # move to a trunk of their own, balanced against the register tree (top_clock_trunk.tcl).
 set_wire_rc -clock -layer M5
+source $::env(TOP_CLOCK_REGROUP_TCL)
 source $::env(TOP_CLOCK_TRUNK_TCL)
 detailed_placement
 estimate_parasitics -placement

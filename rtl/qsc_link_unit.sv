@@ -22,6 +22,8 @@ module qsc_link_unit (
   logic [7:0][79:0] queue_head;
   logic [7:0]       send;
   logic [7:0]       message_credits;    // granted by the controller, not yet used
+  logic [7:0]       send_q;             // the grant of the cycle before
+  logic [7:0][79:0] pick_head;          // each queue's head of the cycle before
   logic [79:0]      send_data;
   logic [2:0]       send_slice;
   logic [1:0]       out_type;
@@ -81,6 +83,13 @@ module qsc_link_unit (
   end
 
   // MESSAGE PICK
+  // The pick takes two cycles. In the first, the arbiter grants one queue, which pops, and each queue's
+  // head is copied into a pick register beside the queue. In the second, the registered grant selects
+  // one of the eight pick registers into the message register. Done in one cycle, the path from a
+  // queue's read pointer through the arbiter and the select of eight heads across the spine missed
+  // setup by 16.0 ps at the slow corner (run 31, u_link_unit.g_slice[1].u_queue.read_pointer[0] to
+  // u_link_unit.out_word[57]). Credits are counted at the grant, so the message leaves one cycle
+  // later than before and in the same order.
   qsc_round_robin #(
     .WIDTH(8)
   ) u_arbiter (
@@ -90,22 +99,41 @@ module qsc_link_unit (
     .grant(send)
   );
 
+  // A queue's head is copied in every cycle in which the queue holds a message, so that the pick
+  // register holds the granted head in the cycle after the grant, whatever the queue does then.
+  for (genvar s = 0; s < 8; s++) begin : g_pick
+    logic pick_clk;
+
+    qsc_clock_gate u_gate (
+      .clk(clk),
+      .enable(queue_valid[s]),
+      .scan_en(scan_en),
+      .gated_clk(pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      pick_head[s] <= queue_head[s];
+    end
+  end
+
   always_comb begin
     send_data = '0;
     send_slice = '0;
     for (int s = 0; s < 8; s++) begin
-      send_data = send_data | ({80{send[s]}} & queue_head[s]);
-      send_slice = send_slice | ({3{send[s]}} & 3'(s));
+      send_data = send_data | ({80{send_q[s]}} & pick_head[s]);
+      send_slice = send_slice | ({3{send_q[s]}} & 3'(s));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       message_credits <= '0;
+      send_q <= '0;
       mem_req_valid <= 1'b0;
     end else begin
       message_credits <= message_credits + 8'(credit_in) - 8'(send != '0);
-      mem_req_valid <= send != '0;
+      send_q <= send;
+      mem_req_valid <= send_q != '0;
     end
   end
 
@@ -168,11 +196,19 @@ module qsc_link_unit (
   end
 
   // CHECKS
-  // The checks wait for a reset, since a simulation may start from any state.
-  logic checks_on = 1'b0;
+  // The checks wait for a reset of four cycles or more. A simulation may start from any state, and so
+  // may the reset synchronizers and the slices' reset registers, whose first three cycles after
+  // power-up can give up to two cycles of reset and a release before the reset input's own value
+  // arrives (the top's synthesized netlist under one random initialisation, run 31).
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checks_on <= 1'b1;
     end
   end

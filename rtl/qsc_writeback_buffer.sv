@@ -119,11 +119,19 @@ module qsc_writeback_buffer
   assign drain_word  = entry_q[head_q].word;
 
   // CHECKS
-  // The checks wait for a reset, since a simulation may start from any state.
-  logic checks_on = 1'b0;
+  // The checks wait for a reset of four cycles or more. A simulation may start from any state, and so
+  // may the reset synchronizers and the slices' reset registers, whose first three cycles after
+  // power-up can give up to two cycles of reset and a release before the reset input's own value
+  // arrives (the top's synthesized netlist under one random initialisation, run 31).
+  logic [1:0] reset_cycles = '0;
+  logic       checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checks_on <= 1'b1;
     end
   end

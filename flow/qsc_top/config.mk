@@ -92,6 +92,7 @@ export SLICE_INSERTION_PS = 302
 export POST_CTS_TCL := $(call mirror,$(FLOW_DIR)/top_post_cts.tcl,$(INPUTS_DIR)/top_post_cts.tcl)
 export TOP_CLOCK_TRUNK_TCL := $(call mirror,$(FLOW_DIR)/top_clock_trunk.tcl,$(INPUTS_DIR)/top_clock_trunk.tcl)
 export TOP_CLOCK_LEAVES_TCL := $(call mirror,$(FLOW_DIR)/top_clock_leaves.tcl,$(INPUTS_DIR)/top_clock_leaves.tcl)
+export TOP_CLOCK_REGROUP_TCL := $(call mirror,$(FLOW_DIR)/top_clock_regroup.tcl,$(INPUTS_DIR)/top_clock_regroup.tcl)
 
 # REPAIR
 # Every repair_design keeps 20% below the slew limit. Without a margin, the repair after global
@@ -109,7 +110,7 @@ FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
 PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
 CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
-$(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL)
+$(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL) $(TOP_CLOCK_REGROUP_TCL)
 $(RESULTS_PATH)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)
 $(RESULTS_PATH)/3_3_place_gp.odb: $(CONNECT_SUPPLY_TCL)
