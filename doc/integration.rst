@@ -25,6 +25,7 @@ Memory controller
 - The controller may answer fill requests of different queues in any order.
 - It may send a fill only while it holds a fill credit. The block grants eight after its tag initialisation and one for each fill that it has taken.
 - It must not hold more than 255 message credits out at the block beyond the messages received.
+- A message that waits for a credit leaves four clk_core cycles after the credit arrives: the block registers the credit, counts it, and picks the message in two cycles (grant, then select into the message register). A controller that sizes its credit pool from the round trip should count those four cycles.
 - Messages of type 1 (fill request) and 2 (write-back) are sent by the block only while it holds a message credit.
 
 Update engines

@@ -1,0 +1,83 @@
+32 Both levels rebuilt: two-cycle link pick, reset length of the RTL checks, clk_cfg leaves
+=========================================================================================
+
+Run 31's top failed sign-off on three checks, each traced to a cause that needs a rebuild: setup on the link unit's single-cycle message pick, the synthesized netlist's gatesim under one random initialisation, and clk_cfg clock slew. This run mends all three and rebuilds both levels from synthesis (commit 1a4f1dc for the RTL and flow, 7d4b0c9 for the pending list).
+
+Changes
+-------
+
+- RTL, link unit (report line of run 31: ``u_link_unit.g_slice[1].u_queue.read_pointer[0]`` to ``u_link_unit.out_word[57]``, -16.0 ps at SS). The pick takes two cycles: the arbiter grants and pops a queue as before, each queue's head is copied into a pick register beside it (clock-gated by the queue's not-empty), and the registered grant selects one of the eight pick registers into the message register. Credits are counted at the grant; a message leaves one cycle later and in grant order. The specification's link unit paragraph and the interface note give the new latency (a message that waits for a credit leaves four cycles after the credit arrives). The top's bench passes on it (16 of 16), mutants 93.3% of all and 95% of control with the same three survivors as run 26, coverage passes.
+- RTL checks (nine units): the checks start after a reset of four cycles or more. Under random initialisation the reset synchronizer and the slice reset registers can give a slice up to two cycles of reset and a release before the reset input's value arrives (three cycles after power-up); run 31's top gatesim tripped on that (``qsc_issue.sv:135`` in u_slice_4 at 3 ns, seed 3). With the new rule, sign-off's gatesim on run 31's two top netlists passes 24 of 24 (``signoff run --only gatesim`` on commit 1a4f1dc), and pending row qsc_top:gatesim was removed. The integration notes already ask for four cycles of reset.
+- The check code is not in the netlist, yet it changes synthesis: the slice synthesizes to 22,864 cells against 23,081 from the same logic, and a copy with the checks under ``ifndef SYNTHESIS`` gave 23,161 (the mapping follows the order of the cells that the front end creates). So the slice was rebuilt too.
+- Flow, top (flow/top_clock_regroup.tcl, before the trunk): a clk_cfg register more than 40 um from the middle of its leaf's registers moves to the nearest leaf, and each clk_cfg leaf buffer moves to the median of its registers, with its dummy load. Tried on run 31's tree, it moved clear_link_error and axi_rst_n (157 and 160 um from their leaf's middle) and two more, and the eight leaf buffers by up to 55 um.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Other figures
+   * - base final report
+     - -36.1 (scan_en into SE, which the flow times at 1 GHz), TNS -1,206
+     - detailed routing 0 violations in 46 min; hold +10.2
+   * - ECO
+     - repair +2.3 (estimated), final report -6.9
+     - 152 threshold swaps, 10 memory clock buffers moved, every net routed again
+   * - threshold round (result)
+     - +2.6
+     - 13 swaps, every wire kept; 33,530 standard cells, 60.1% of the core, SLVT 7.9%
+
+From an empty slice folder to its result views: 2 h 13 min (8 threads).
+
+Sign-off of the slice (``signoff run signoff/qsc_slice.toml -j 4 --record``, beside the top's routing): SIGNOFF FAIL, 26 checks pass, among them slack (setup +2.6 ps, hold +9.7 ps), clocks, electrical, DRC, LVS, equivalence, bench, coverage and mutants (96.7% / 95%); power 67.8 mW. Two fail:
+
+::
+
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=credits: fails from seed3: BENCH FAIL cycle 1846: DR-04: slice 7 sent 2 of the first 32 messages after credits returned
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 0.40729 % (at most 0.4), 2.85 mV at clkbuf_2_2__f_clk_core_regs (43.092, 117.45)
+           fail drop/VSS: 0.44729 % (at most 0.4), 3.13 mV at clkload2 (43.092, 117.18)
+
+The run wrote its figures to runs/signoff.csv although it failed; that change was not kept.
+
+- gatesim: the same failure comes on the RTL with seed 3, with and without random initialisation, so it follows the bench's traffic, not the netlist; run 31's RTL passes seed 3 (the link's timing moves the traffic). A trace of the link unit's grants and pushes (a debug copy of the RTL) shows the round robin serving every non-empty queue in turn and slice 7's queue empty from 1785 to 1821 ns: its slice had nothing to push. The check's premise, that every slice has messages waiting at release, is not made sure of by the stimulus. Two bench changes were tried and withdrawn: sending the fresh misses after the link has stopped (seed 6 then failed the same way: slice 1's link FIFO was empty at release, its misses waiting at a port behind a request for a slice with no room), and judging each slice by the fresh misses' fill requests still waiting at release (none was waiting in any seed, so the check would judge nothing). The test stays as it is, failing, with row qsc_slice:gatesim.
+- ir: the drop sits at the register tree's level-2 buffer and the dummy load stacked on it, beside two more tree buffers in the centre strip; the ECO moves only the memory clock buffers. Row qsc_slice:ir.
+- Own checks on the slice's result: scan shift 2 of 2 chains (2,448 flops each); Vt share 7.9% SLVT; floorplan fails utilisation only (60.1% against 56 +- 3%). Four-state passes on the new RTL.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Other figures
+   * - detailed placement
+     - +28.4
+     - run 31: +24.7
+   * - after the tree
+     - +1.4
+     - hold repair stopped at its buffer limit (RSZ-0060) at -59.3 ps; 1,924 scan inputs on buffers of their own
+   * - global route
+     - +7.7
+     - no overflow; hold -80.8 ps at FF (u_crossbar.slice_port[9], behind leaf delay cells), TNS -8,230
+   * - detailed route
+     - 
+     - 14,704, 2,330, ..., 6, 0 violations in 68 min (14 threads)
+   * - final report (base)
+     - -84.6, TNS -110.5
+     - worst: u_crossbar.slice_data[358] to scan_out[7]; hold -39.7
+   * - ECO
+     - repair +10.2 (estimated)
+     - 124 slew buffers, 2,275 cells new, resized or moved; every net routed again
+
+The link pick is no longer among the worst paths: after global routing the worst setup endpoint is a return-path clock gate enable (+7.7 ps). The clk_cfg registers were all placed in the spine this time (y 260 to 275 um), so the regroup moved no register and each leaf buffer by about 1 um.
+
+The base's worst path is a scan output: chain 7 ends on u_crossbar.slice_data[358] at the east end of the spine, and its output buffer (246.0, 238.1) drives scan_out[7] at the north edge (243.8, 505.4) over the north slice, 267 um with no site for a buffer: 70 fF and 1,261 ps of slew at the pin. Sign-off keeps the functional budget on test ports. The ECO's slew and setup repair took it; where the chains end against their pins is for the stitcher (next).
+
+Picture of the routed top (base): ``runs/img/qsc_top_route_32.png``.
