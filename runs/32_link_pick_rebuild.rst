@@ -81,3 +81,42 @@ The link pick is no longer among the worst paths: after global routing the worst
 The base's worst path is a scan output: chain 7 ends on u_crossbar.slice_data[358] at the east end of the spine, and its output buffer (246.0, 238.1) drives scan_out[7] at the north edge (243.8, 505.4) over the north slice, 267 um with no site for a buffer: 70 fF and 1,261 ps of slew at the pin. Sign-off keeps the functional budget on test ports. The ECO's slew and setup repair took it; where the chains end against their pins is for the stitcher (next).
 
 Picture of the routed top (base): ``runs/img/qsc_top_route_32.png``.
+
+The ECO layout holds 44,065 standard cells (run 31's result: 43,413), 7.31% of them SLVT, 85.3% of the core with the slices, and 7,612 scan flops in the top's nine chains (scripts/layout_figures.py).
+Threshold round and sign-off of the ECO layout
+----------------------------------------------
+
+The ECO left one setup miss in the flow's final report (-78.0 ps, scan_out[7]), hold -4.0 ps and five slew misses, after 0 router violations. The threshold round (make top-eco-vt) then stopped in its choosing session by its own rule, so the top has no result layout in this run:
+
+::
+
+   top_eco_vt: clock_trunk_2 from BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL for slew
+   top_eco_vt: output472 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for slew
+   Error: top_eco_vt.tcl, 131 top_eco_vt: output526 changed from BUFx8_ASAP7_75t_SL to BUFx12f_ASAP7_75t_SL, not a threshold swap
+
+To learn what the rebuild mended, sign-off's slack, clocks, electrical and gatesim checks were run on the ECO layout through a scratch copy of signoff/qsc_top.toml that names the variant eco (not committed; its verdict signs nothing off):
+
+::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 5 pins over; worst clock_trunk_10/A 0.3597 ns (at most 0.32), clock_trunk_3/A 0.3596 ns (at most 0.32)
+   FAIL  slack        26 of 30 items passed
+           fail output_setup/func/SS: -0.086662 ns (at least 0), u_crossbar.slice_data[358]$_DFF_P_/QN to scan_out[7]; 2 of 291 endpoints miss
+           fail hold/func/FF: -0.00235 ns (at least 0), u_crossbar.slice_data[47]$_DFF_P_/QN to u_slice_0/req_data[47]; 1 of 16690 endpoints miss
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.081318 ns (at most 0.05), scan_head_q[4]$_DFF_P_/CLK at 0.6912, mean 0.6099; 1 of 759 port registers over
+           fail slew/func/TT: 125.86 ps (at most 60), u_link_unit.pick_head[191]$_DFF_P_/CLK; 4 of 7620 pins over
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=credits: fails from seed3: BENCH FAIL cycle 1846: DR-04: slice 7 sent 2 of the first 32 messages after credits returned
+
+What this shows:
+
+- The link pick is met: internal setup in func mode at SS reads +4.6 ps (worst u_return_path.g_slice[6].u_queue.read_pointer[0] to u_return_path.slice_credit[3]), where run 31 read -16.0 ps on the pick. This was the third attempt on the pick (run 31's margins, its threshold round, and this RTL change).
+- clk_cfg is mended: every clk_cfg pin passes slew, port skew 2.1 ps. The new clock slew misses are on a gated leaf of the new pick registers (clknet_3_2__leaf_u_link_unit.g_pick[2].pick_clk, 10 registers from x 92 to 221 um), which the regroup, written for clk_cfg alone, does not touch.
+- New misses, each with its cause in signoff/pending: the scan output above; the trunk net clock_trunk_2_out after the ECO's reroute; the port skew of scan_head_q[4]; a 2.35 ps hold miss into u_slice_0; and the DR-04 check of the bench, which fails the same way on the top's netlists as on the slice's.
+- Not run on this layout: DRC, LVS, IR, power, equivalence, flat timing and the project's own layout checks. They wait for a result layout.
+
+Next
+----
+
+The stitcher ends chains near the centre channel and the scan output buffers go into the channel by the north edge; the regroup takes every leaf of the top's trees; the threshold round drops a change that is not a swap rather than stopping; the slice ECO spreads the register tree's upper buffers for IR; and the DR-04 check gets a premise that the stimulus makes sure of. The slice's IR fix changes its result views, and the top's ECO now follows their content.
