@@ -45,7 +45,7 @@ Sign-off of the slice (``signoff run signoff/qsc_slice.toml -j 4 --record``, bes
 The run wrote its figures to runs/signoff.csv although it failed; that change was not kept.
 
 - gatesim: the same failure comes on the RTL with seed 3, with and without random initialisation, so it follows the bench's traffic, not the netlist; run 31's RTL passes seed 3 (the link's timing moves the traffic). A trace of the link unit's grants and pushes (a debug copy of the RTL) shows the round robin serving every non-empty queue in turn and slice 7's queue empty from 1785 to 1821 ns: its slice had nothing to push. The check's premise, that every slice has messages waiting at release, is not made sure of by the stimulus. Two bench changes were tried and withdrawn: sending the fresh misses after the link has stopped (seed 6 then failed the same way: slice 1's link FIFO was empty at release, its misses waiting at a port behind a request for a slice with no room), and judging each slice by the fresh misses' fill requests still waiting at release (none was waiting in any seed, so the check would judge nothing). The test stays as it is, failing, with row qsc_slice:gatesim.
-- ir: the drop sits at the register tree's level-2 buffer and the dummy load stacked on it, beside two more tree buffers in the centre strip; the ECO moves only the memory clock buffers. Row qsc_slice:ir.
+- ir: the drop sits at the register tree's level-2 buffer clkbuf_2_2__f_clk_core_regs (16 loads) and the dummy load clkload2 one row below it, which is a BUFx24 with an open output; two more tree buffers stand within 13 um in the centre strip. The tree holds 331 dummy loads, two of them BUFx24. The ECO moves only the memory clock buffers. Row qsc_slice:ir.
 - Own checks on the slice's result: scan shift 2 of 2 chains (2,448 flops each); Vt share 7.9% SLVT; floorplan fails utilisation only (60.1% against 56 +- 3%). Four-state passes on the new RTL.
 
 Top
