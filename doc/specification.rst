@@ -232,7 +232,7 @@ Slice
 
 We size the slice from its first synthesis. At 16 write-back entries the slice synthesizes to 23,113 cells in 3,206 um2 (runs/ 01). Scan swap, placement repair and the clock tree add area, so the outline takes 1.20 times the synthesized cell area. With the ten macros (7,022 um2) at 56% utilization the core is 90.29 x 216.00 um, or 19,502 um2, and the die 94.61 x 220.32 um with a 2.16 um margin. The 2.16 um step is a common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so every macro pin lands on an M4 track. The built outline, on the placement site grid, has a core of 89.856 x 216.0 um (19,408.9 um2) and a die of 94.176 x 220.32 um (20,748.9 um2), and the top's die is 408.672 x 505.44 um (206,559.2 um2), which the locked limits hold to 20,800 and 207,000 um2.
 
-The plan counted about 26,000 cells for a slice and 16,000 for the top. The slice synthesizes to 23,081 cells, below the plan, but its final layout holds 32,630 standard cells, because hold and scan-input buffers were not in the estimate: 6,073 hold buffers and 1,754 scan-input buffers, 6,719 of them on scan inputs and 689 on macro inputs, next to 2,298 repair buffers, 851 clock cells and 307 port buffers (runs/ 28 and 29). The top synthesizes to 25,041 cells against the 16,000 planned, because the return path and the link unit hold 3,304 and 2,273 of its 6,973 flip-flops, and its final layout holds 41,678 standard cells, among them 9,395 hold buffers, 2,020 scan-input buffers, 1,979 repair buffers, 1,978 clock cells, 647 port buffers and 584 scan-enable buffers. The design's 303,000 placed cells (eight slices and the top) therefore exceed the planned 224,000, and about 58,000 of them serve hold alone. The outline was sized from the synthesized area, so the slice's utilization rose from 55% after placement to 60% at the end.
+The plan counted about 26,000 cells for a slice and 16,000 for the top. The slice synthesizes to 23,081 cells, below the plan, but its final layout holds 32,630 standard cells, because hold and scan-input buffers were not in the estimate: 6,073 hold buffers and 1,754 scan-input buffers, 6,719 of them on scan inputs and 689 on macro inputs, next to 2,298 repair buffers, 851 clock cells and 307 port buffers (runs/ 28 and 29). The top synthesizes to 25,041 cells against the 16,000 planned, because the return path and the link unit hold 3,304 and 2,273 of its 6,973 flip-flops, and its final layout holds 41,678 standard cells, among them 9,395 hold buffers, 2,020 scan-input buffers, 1,979 repair buffers, 1,978 clock cells, 647 port buffers and 584 scan-enable buffers. The design's 303,000 placed cells (eight slices and the top) therefore exceed the planned 224,000, and about 58,000 of them serve hold alone. The outline was sized from the synthesized area, so the slice's utilization rose from 55% after placement to 60% at the end. Run 32, after the two-cycle link pick and with the RTL checks' new reset rule, gave 22,864 synthesized and 33,530 placed cells for the slice (60.1% at the end) and 44,065 for the top after its ECO, the top's 640 pick registers among them.
 
 - Bank 0 is a column of five macros on the west edge, mirrored (MY) so that its pins face east. Bank 1 is a column on the east edge in R0, pins facing west. Each column holds way 0, way 1, the tag macro, way 2 and way 3 from south to north, so the tag macro is in the middle.
 - A 4 um strip beside each column's pins is kept free of logic in global placement (soft blockage), for the hold buffers that the macro inputs need (about five an input).

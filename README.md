@@ -8,34 +8,39 @@ The top after its ECO and threshold round (run 31) and the slice after its ECO (
 
 ## Status
 
-Release 1.0 is not made yet: the slice is signed off, the top is not. The top was rebuilt in run 31 (commit 7bfb40d) with one reset register beside each slice and the slice's views written at realistic input slews, and flat timing across both levels now reads what the top's sign-off reads. The top's sign-off (run 31) fails on three items: the link unit's message pick misses setup by 16.0 ps at the slow corner on 7 endpoints into `u_link_unit.out_word`, in both readings; 67 clk_cfg register clock pins have up to 102.5 ps of slew at the typical corner against 60 ps; and the bench fails on the top's synthesized netlist under one random initialisation, at an RTL check during the first reset cycles. Its levels and record items failed as well, because that run took the slice's sign-off side by side (see run 31). Two placement and repair attempts and a threshold round did not close the pick (run 31), since it crosses the die in one cycle; the next attempt on the pick is a change of the RTL's link pick, which needs a report line and the specification's link timing. Run 28's top (commit b6227ca) said SIGNOFF PASS but failed flat timing, so it is not the release either.
+Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 32 (commit 1a4f1dc) rebuilt both levels for run 31's three top failures: the link unit's message pick now takes two cycles, the RTL checks start only after four cycles of reset, and the clk_cfg leaves are regrouped after the tree. On the top's ECO layout, sign-off's slack check reads +4.6 ps of internal setup at the slow corner (the pick is met, run 31 read -16.0 ps), every clk_cfg pin passes its slew and skew, and the gatesim fault of run 31 is gone (24 of 24 runs on run 31's netlists with the new check rule). Run 32 is not a release either:
+
+- the slice fails its sign-off on IR (0.447% on VSS against 0.4%, at a BUFx24 dummy load of the clock tree stacked by its driver) and on gatesim, where the bench's DR-04 fairness check fails from seed 3 on a premise that its stimulus does not make sure of (traced: the slice had nothing to send);
+- the top has no result layout: its threshold round stopped by its own rule after the ECO, which left scan_out[7] 86.7 ps short at the slow corner (chain 7 ends at the spine's east end, its pin stands over slice 2), slew over the limit on the slice clock trunk after the ECO's reroute, 125.9 ps of clock slew on one gated leaf of the new pick registers, 81.3 ps of port skew at scan_head_q[4], a 2.35 ps hold miss, and the same DR-04 failure.
+
+Each item is in `signoff/pending` with its cause and next step, and runs/32_link_pick_rebuild.rst gives the figures. Run 31's top (commit 7bfb40d) is the last full sign-off of the top (it failed slack, clocks and gatesim); run 28's top (commit b6227ca) said SIGNOFF PASS but failed flat timing.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805; 31, 7bfb40d |
 | hit latency at most 12 cycles | 10 cycles | 21; 31 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +6.2 ps (sign-off, extracted) | 21, 00c6805; 28; 31 |
-| clk_core 1.0 GHz at SS with OCV, top | setup -16.0 ps on 7 endpoints, TNS -42.7 ps (sign-off, extracted): not met | 31, 7bfb40d |
-| hold at SS and FF | slice +7.6 ps; top +6.7 ps, the worst of both corners and modes (sign-off) | 21; 31 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup +2.6 ps (sign-off, extracted) | 32, 1a4f1dc |
+| clk_core 1.0 GHz at SS with OCV, top | internal setup +4.6 ps; output setup -86.7 ps at scan_out[7] (sign-off's slack check on the ECO layout, which is not a result): not met | 32, 1a4f1dc |
+| hold at SS and FF | slice +9.7 ps (sign-off); top -2.35 ps at FF on one endpoint into u_slice_0 (ECO layout): not met | 32 |
 | flat timing across both levels, both modes, both corners | setup -16.0 ps at SS in func mode (the same gather); hold +5.3 ps at SS and +6.6 ps at FF in func mode, shift mode met at both corners; run 28 read -44.3 / -9.3 / -7.1 ps | 31, 7bfb40d |
-| SLVT at most 25% of cells | slice 6.95%, top 8.27% of the final layouts' standard cells | 28 (slice); 31 (top) |
-| slice at 56% utilization, rectangular | 55.3% after placement, 59.7% at the end; core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 28 |
-| slice cells about 26,000 | 32,630 standard cells, 6,073 of them hold buffers and 1,754 scan-input buffers (runs/29_hold_buffers.rst) | 28 |
+| SLVT at most 25% of cells | slice 7.9% of its result's standard cells; top 7.31% of the ECO layout's | 32 |
+| slice at 56% utilization, rectangular | 60.1% at the end (run 31: 55.3% after placement, 59.7% at the end); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 32 |
+| slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 32; 28 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.2% with the slices; 43,413 standard cells, 10,322 of them hold buffers and 2,123 scan-input buffers | 31, 7bfb40d |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.363% on VDD and 0.367% on VSS at 67.6 mW; top 1.198% on VDD and 1.216% on VSS at 555.3 mW (`signoff run --only levels,power,ir` after the slice's run), 80 bumps; 1.98% at 1.25 x peak in all (doc/ir_report.rst, from run 28's 555.7 mW) | 28 and 31 (slice); 31 (top) |
-| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC (56 minutes) and LVS pass | 28; 31 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.407% on VDD and 0.447% on VSS at 67.8 mW in run 32: not met (run 28: 0.363% and 0.367%); top 1.198% on VDD and 1.216% on VSS at 555.3 mW (`signoff run --only levels,power,ir` after the slice's run), 80 bumps; 1.98% at 1.25 x peak in all (doc/ir_report.rst, from run 28's 555.7 mW) | 32 (slice); 31 (top) |
+| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass (run 32); top: 0 router violations in run 32's ECO, DRC (56 minutes) and LVS pass on run 31's result | 32; 31 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
-| mutants | top 93.3% of all and 95% of control, slice 96.7% and 95% (at least 85% and 70%) | 31, 7bfb40d |
-| scan shift through every chain | slice: 2 of 2 chains; top: 9 of 9 chains (46,140 scan flops and 8 head registers), on the final netlists | 31 |
-| BIST on final netlists | test=bist, with a fault in one macro, passes on the slice's synthesized and final netlists (gatesim 24 of 24) and on the top's final netlist; on the top's synthesized netlist every run fails with the third random initialisation (`qsc_top:gatesim`) | 31 |
+| mutants | top 93.3% of all and 95% of control, slice 96.7% and 95% (at least 85% and 70%), same survivors as run 26 | 32, 1a4f1dc |
+| scan shift through every chain | slice: 2 of 2 chains on run 32's result; top: 9 of 9 chains on run 31's result (46,140 scan flops and 8 head registers) | 32 (slice); 31 (top) |
+| BIST on final netlists | test=bist, with a fault in one macro, passes on both levels' synthesized and final netlists in run 32's gatesim (22 of 24 at each level: test=credits fails from seed 3, `qsc_slice:gatesim`, `qsc_top:gatesim`) | 32 |
 
-Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage, the default epoch interval timed against a second boundary and an AXI4-Lite access on the first permitted edge after each reset since run 30); the four-state run; the scan shift simulation; the floorplans of both levels; the slice, signed off in runs 21 and 28 on its present layout; the reset distribution and the slice views against flat timing (run 31).
+Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32).
 
-Open (`signoff/pending`): the top's setup on the link unit's message pick (`qsc_top:slack`); clock slew on 67 clk_cfg register pins at the typical corner (`qsc_top:clocks`); the top's synthesized-netlist runs under one random initialisation (`qsc_top:gatesim`); the slice's utilisation on its final layout (59.7% against 56 +- 3%); the hold-buffer share (about 60,000 of some 305,000 placed cells serve hold, runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement. The hierarchical reading of hold into and out of the slices is still up to 15 ps better than flat timing's (runs/31_top_reset_views.rst).
+Open (`signoff/pending`): the top's output setup at scan_out[7] and a 2.35 ps hold miss (`qsc_top:slack`); a gated pick leaf's clock slew and scan_head_q[4]'s port skew (`qsc_top:clocks`); the slice clock trunk's slew after the ECO (`qsc_top:electrical`); the bench's DR-04 fairness premise at both levels (`qsc_slice:gatesim`, `qsc_top:gatesim`); the slice's IR drop (`qsc_slice:ir`); the top's threshold round, which stops on a change that is not a swap; flat timing, not run on run 32 (`flat_timing`); the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (about 60,000 of some 305,000 placed cells serve hold, runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
 
 ## RTL freeze
 
-RTL is frozen at commit d7aa8bd. The last two changes before it came from reports: the scan chain head registers at the top (a func-mode miss of 300.9 ps on scan_in[7] to u_slice_7 after the top's tree, commit 28b696c) and the RTL checks that wait for a reset (sign-off gatesim of the slice, 0 of 24 runs, commit d7aa8bd). One change came after the freeze, with its report: the link input registers in the link unit (commit 6bc656e), after the balanced top tree missed setup at the slow corner by 73.0 ps at u_link_unit.u_fill_buffer.g_entry[7].u_gate.u_icg/ENA from mem_rsp_valid and by 43.1 ps at message_credits[7] from mem_req_credit (run 12). The top's bench, mutants and coverage passed on that commit. An RTL change needs a reason from a report, a review or a failing test. CI runs coverage.
+RTL is frozen at commit d7aa8bd. The last two changes before it came from reports: the scan chain head registers at the top (a func-mode miss of 300.9 ps on scan_in[7] to u_slice_7 after the top's tree, commit 28b696c) and the RTL checks that wait for a reset (sign-off gatesim of the slice, 0 of 24 runs, commit d7aa8bd). Three changes came after the freeze, each with its report. The link unit's two-cycle message pick (commit 1a4f1dc), after run 31's top missed setup by 16.0 ps at the slow corner from u_link_unit.g_slice[1].u_queue.read_pointer[0] to u_link_unit.out_word[57] with margins and a threshold round tried first; and in the same commit the RTL checks' four-cycle reset rule, after run 31's top gatesim failed at qsc_issue.sv:135 in u_slice_4 under one random initialisation (check code only, though it moves the slice's synthesis by 1%). The first was the link input registers in the link unit (commit 6bc656e), after the balanced top tree missed setup at the slow corner by 73.0 ps at u_link_unit.u_fill_buffer.g_entry[7].u_gate.u_icg/ENA from mem_rsp_valid and by 43.1 ps at message_credits[7] from mem_req_credit (run 12). The top's bench, mutants and coverage passed on each of those commits. An RTL change needs a reason from a report, a review or a failing test. CI runs coverage.
 
 ## Rebuild
 
@@ -45,7 +50,7 @@ Every result is rebuilt by make from committed files, with `FLOW_HOME` pointing 
 
 It runs `make views` (both levels to GDS and the hand-off views in `build/handoff/`), then `tests/signoff.sh`: `signoff` on the slice and then on the top, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, the scan enable budget, and the floorplan and Vt checks. Only SIGNOFF PASS at both levels and every own check passing counts. After a change that moves the main figures, `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`.
 
-On this machine (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28), and the top 2 h 34 min from synthesis to its result on 14 threads (run 31). Sign-off takes about 47 minutes for the slice and 56 for the top (DRC most of it), one after the other.
+On this machine (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28; 2 h 13 min in run 32 beside other runs), and the top 2 h 34 min from synthesis to its result on 14 threads (run 31; in run 32, 3 h 1 min from synthesis to its ECO, started after the slice's routed views and beside the slice's ECO and sign-off). Sign-off takes about 47 minutes for the slice and 56 for the top (DRC most of it), one after the other.
 
 | Target | What it does |
 | --- | --- |
@@ -73,7 +78,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level. CI passed on the ninth session's landing in 34 minutes, with the steps one after the other. The side-by-side steps (commit 2541919) were timed one step at a time beside a layout run, which puts a whole pass at about 16 to 19 minutes; no CI pass or clean-clone run of them has been timed yet.
+It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level. CI passed on the ninth session's landing in 34 minutes, with the steps one after the other, and with the steps side by side (commit 2541919 on) on the tenth session's landing (commit 7557c2b) in 785 s, as the issue tracker reports for its CI run of `.ci/run`.
 
 ## Layout
 
