@@ -116,6 +116,22 @@ What this shows:
 - New misses, each with its cause in signoff/pending: the scan output above; the trunk net clock_trunk_2_out after the ECO's reroute; the port skew of scan_head_q[4]; a 2.35 ps hold miss into u_slice_0; and the DR-04 check of the bench, which fails the same way on the top's netlists as on the slice's.
 - Not run on this layout: DRC, LVS, IR, power, equivalence, flat timing and the project's own layout checks. They wait for a result layout.
 
+Threshold round again, and sign-off of the result
+-------------------------------------------------
+
+flow/top_eco_vt.tcl now leaves a change that is not a threshold swap out of its list instead of stopping (commit 1911c6c). Run again on the same ECO layout: 3 swaps chosen (clock_trunk_2 and output472 to SLVT for slew, one for setup), output526's resize left out, every wire kept, so the top has a result layout (eco_vt). ``signoff run signoff/qsc_top.toml`` with every check but DRC and record (``--out build/signoff/r32_top``, 15 min at -j 14):
+
+::
+
+   SIGNOFF FAIL qsc_top (not signed off): 24 passed; failed: levels; open: gatesim, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt; not run: drc, record
+
+- slack: internal setup +10.6 ps at SS in func mode (u_return_path.g_slice[4].u_queue.read_pointer[0] to u_return_path.slice_credit[3]), hold +1.6 ps at FF (mem_rsp_data[63] to u_link_unit.fill_in_data[63]); output setup -85.5 ps at SS on scan_out[7] alone.
+- clocks: slew 125.6 ps at TT on 4 pick_head clock pins; port skew 71.4 ps at SS at scan_head_q[4] (at most 50). electrical: 4 trunk buffer inputs on clock_trunk_2_out at 353.9 ps (at most 320), after the SLVT swap of its driver. gatesim: DR-04 from seed 3 as at the slice. levels: the slice's run of this session failed.
+- Passed: LVS, equivalence, routing, grid, crossings, bench, coverage, mutants (93.3% / 95%), faults, goals, power 558.5 mW at TT on the workload, IR 1.202% on VDD at u_slice_0 and 1.219% on VSS at u_slice_3 (at most 1.9%).
+- DRC was not run (56 minutes in run 31), since the top's layout is to change at its placement.
+
+Own checks on the result: scan shift 9 of 9 chains (46,780 scan flops, 8 head registers, 592 clock gates with SE checked); floorplan check passes; Vt share 7.3% SLVT of 44,065 cells. Flat timing with sign-off's netlists and parasitics of both levels of this run (``scripts/flat_timing.tcl`` with make flat-timing's inputs pointed at build/signoff/r32_top): func SS setup -95.4 ps (scan_out[7]) and hold +6.2 ps; func FF setup +20.2 ps and hold -2.5 ps (u_crossbar.slice_data[34] into u_slice_0/u_input.entry_q[434], TNS -9.5 ps), where the hierarchical reading passes; shift SS +720.9 / +6.2 ps; shift FF +810.0 / -1.9 ps. 0 unannotated drivers with a load.
+
 Next
 ----
 

@@ -390,13 +390,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 32 both levels rebuilt: two-cycle link pick, RTL checks after four reset cycles, clk_cfg leaves regrouped
      - 1a4f1dc
      - slice and top
-     - slice: GDS, ECO, threshold round, whole sign-off (fails gatesim, ir); top: GDS and ECO, threshold round stopped by its own rule; sign-off's slack, clocks, electrical and gatesim on the ECO layout
-     - slice +2.6 (sign-off); top internal +4.6 (sign-off on the ECO layout, the pick met), output -86.7 at scan_out[7]; top GRT +7.7
-     - top -87.4 (output)
-     - slice +9.7; top -2.35 at FF (one endpoint into u_slice_0)
+     - slice: GDS, ECO, threshold round, whole sign-off (fails gatesim, ir); top: GDS, ECO, threshold round (second try, commit 1911c6c), sign-off without DRC (fails levels; open slack, clocks, electrical, gatesim); flat timing fails
+     - slice +2.6 (sign-off); top internal +10.6 (sign-off, the pick met), output -85.5 at scan_out[7]; top GRT +7.7
+     - top -85.5 (output)
+     - slice +9.7; top +1.6 (sign-off), flat -2.5 at FF into u_slice_0
      - none
-     - 0 router violations at both levels; slice DRC and LVS pass; top not checked
-     - slice 33,530; top 44,065 (ECO)
+     - 0 router violations at both levels; slice DRC and LVS pass; top LVS passes, DRC not run
+     - slice 33,530; top 44,065
      - slice 60.1% of the core; top 85.3% with the slices
 
 Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_.
