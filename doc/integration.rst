@@ -108,12 +108,12 @@ Supplies and bumps
 Power
 -----
 
-- At the peak workload (four update ports offered every cycle, 3.34 updates and 0.91 link messages a cycle taken) the block draws about 555 mW at the typical corner (555.3 mW in run 31), 541 mW of it in the eight slices. Most of it is in the 80 macros, whose view is typical only and whose figure includes the specification's 3 mW estimate for each, so the figure is an estimate.
+- At the peak workload (four update ports offered every cycle, 3.34 updates and 0.91 link messages a cycle taken) the block draws about 555 mW at the typical corner (555.3 mW in run 31, 558.5 mW in run 32), 541 mW of it in the eight slices. Most of it is in the 80 macros, whose view is typical only and whose figure includes the specification's 3 mW estimate for each, so the figure is an estimate.
 
 Known weaknesses
 ----------------
 
-- The top is not signed off: the link unit's message pick misses setup by 16.0 ps at the slow corner (run 31), and 67 clk_cfg register clock pins have up to 102.5 ps of slew at the typical corner against 60 ps.
+- The top is not signed off. Run 32 meets the link unit's message pick (internal setup +10.6 ps at the slow corner) and mends the clk_cfg clock slew, but scan_out[7] misses its output budget by 85.5 ps at the slow corner, one gated leaf of the pick registers and the slice clock trunk exceed their slew limits, scan_head_q[4]'s port skew is 71.4 ps against 50, and the slice misses its IR limit (0.447% against 0.4%); runs/32_link_pick_rebuild.rst and signoff/pending give the causes.
 - About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).
 - The macros have a typical-only timing and power view. Their timing carries a wider derate (0.90 / 1.10) in both levels' SDCs, and every power and IR figure that includes them is an estimate.
 - The hierarchical reading puts a slice's clock about 5 ps later than flat timing, because the top's timing lumps the slice's 16 fF clock pin. Flat timing (``make flat-timing``) reads both levels together and is the reference for paths that cross a slice edge.
