@@ -87,7 +87,8 @@ SLICE_ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WOR
 slice-eco: slice-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_ECO_RESULTS)/6_final.gds
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(call eco_input,flow/slice_eco.tcl)
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(call eco_input,flow/slice_eco.tcl) \
+    $(call eco_input,flow/clock_rail_spread.tcl)
 	mkdir -p $(SLICE_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(SLICE_RESULTS)/6_final.$$ext $(SLICE_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/5_route.sdc

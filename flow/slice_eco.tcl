@@ -1,8 +1,9 @@
 # SLICE ECO ON THE ROUTED DATABASE
 # Starts from the routed slice with its extracted parasitics, spreads the memory clock buffers and
-# mends the last setup misses by threshold swaps alone, then routes every net again from the global
-# routes. The result is 6_1_fill of the variant eco, which the flow's final report and
-# GDS steps then take as usual; 6_eco_repair.odb holds the state before routing.
+# the large cells of the ungated clock tree that share a supply rail, mends the last setup misses
+# by threshold swaps alone, then routes every net again from the global routes. The result is
+# 6_1_fill of the variant eco, which the flow's final report and GDS steps then take as usual;
+# 6_eco_repair.odb holds the state before routing.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -62,6 +63,14 @@ foreach inst [$block getInsts] {
 }
 puts "slice_eco: [llength $moved] memory clock buffers moved"
 
+# CLOCK CELLS SHARING A RAIL
+# Large cells of the ungated tree that draw on one rail within a strap pitch are moved apart
+# (flow/clock_rail_spread.tcl gives the cause: run 32's IR drop).
+source [file join [file dirname [info script]] clock_rail_spread.tcl]
+foreach inst [clock_rail_spread $block] {
+    if {!($inst in $moved)} { lappend moved $inst }
+}
+
 # REPAIR
 # Setup by threshold swaps alone, with margin. Sizing and buffering change footprints, and the
 # legaliser then moved cells under other nets' wires: three routing attempts after such a repair
@@ -86,6 +95,7 @@ detailed_placement
 set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+clock_rail_report $block
 report_state "after repair, before routing"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
 
