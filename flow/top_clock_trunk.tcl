@@ -1,7 +1,7 @@
 # SLICE CLOCK TRUNK
 # The slices' clock pins left the tree before it was built (top_pre_cts.tcl) and hang on a trunk of
 # their own: down the centre channel from the north clock pin to the middle of the spine, then along
-# the spine to each slice, a buffer every 100 um. Delay cells then bring every slice to the latest one,
+# the spine to each slice, a buffer every 50 um. Delay cells then bring every slice to the latest one,
 # and to the register tree's mean arrival less the slice's own mean insertion delay (SLICE_INSERTION_PS),
 # so that the slices' port registers and the top's meet at the same time.
 set block [ord::get_db_block]
@@ -11,7 +11,10 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 if {$trunk_master eq "NULL" || $delay_master eq "NULL"} {
     error "top_clock_trunk: trunk or delay buffer master missing"
 }
-set step [expr {100 * $dbu}]
+# With a buffer every 100 um (runs 12 to 32), the trunk's last buffer at the spine's centre drove the
+# first 100 um of all eight branches, and after the ECO's reroute its net had 353.9 ps of slew at the
+# slow corner (run 32); at 50 um that net carries at most half the wire.
+set step [expr {50 * $dbu}]
 set ::trunk_count 0
 
 proc trunk_buffer {block master x y input} {

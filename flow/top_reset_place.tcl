@@ -6,6 +6,7 @@
 # between them, and moved with them into the spine beside that pin, ahead of repair, so that the net
 # in the cycle of use is a few microns long and only the register's input crosses the spine.
 # Runs after global placement (POST_GLOBAL_PLACE_TCL); detailed placement legalises the moved cells.
+# top_port_buffers.tcl then moves each port buffer that lies far from its pin beside that pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[lindex [$block getRows] 0] getSite]
@@ -74,4 +75,5 @@ if {[llength $registers] != 8} {
 }
 puts "top_reset_place: $moved cells moved"
 
+source [file join [file dirname [info script]] top_port_buffers.tcl]
 source [file join [file dirname [info script]] connect_supply.tcl]

@@ -76,6 +76,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL := $(call mirror,$(FLOW_DIR)/scan_enable_tr
 # top_reset_place.tcl puts each slice's reset register beside that slice's reset pin, then connects
 # the supply as connect_supply.tcl does after the other placement steps.
 CONNECT_SUPPLY_TCL := $(call mirror,$(FLOW_DIR)/connect_supply.tcl,$(INPUTS_DIR)/connect_supply.tcl)
+# It also moves each port buffer that placement pulled away from its pin back beside the pin
+# (top_port_buffers.tcl).
+PORT_BUFFERS_TCL := $(call mirror,$(FLOW_DIR)/top_port_buffers.tcl,$(INPUTS_DIR)/top_port_buffers.tcl)
 export POST_GLOBAL_PLACE_TCL := $(call mirror,$(FLOW_DIR)/top_reset_place.tcl,$(INPUTS_DIR)/top_reset_place.tcl)
 export POST_RESIZE_TCL := $(call mirror,$(FLOW_DIR)/top_resize.tcl,$(INPUTS_DIR)/top_resize.tcl)
 export POST_DETAIL_PLACE_TCL := $(CONNECT_SUPPLY_TCL)
@@ -113,7 +116,7 @@ $(eval $(stage_rules))
 $(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL) $(TOP_CLOCK_REGROUP_TCL)
 $(RESULTS_PATH)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)
-$(RESULTS_PATH)/3_3_place_gp.odb: $(CONNECT_SUPPLY_TCL)
+$(RESULTS_PATH)/3_3_place_gp.odb: $(CONNECT_SUPPLY_TCL) $(PORT_BUFFERS_TCL)
 
 # The slice views are inputs by content: the abstract from the floorplan on, the Liberty views from the
 # first stage that times (repair after placement).
