@@ -202,6 +202,17 @@ module qsc_tb;
       link_run_max = link_run;
   end
 
+  // recent accept cycles of each port, oldest first
+  longint unsigned accept_cycles [4][$];
+
+  always @(posedge clk_core)
+    for (int p = 0; p < 4; p++)
+      if (req_valid[p] && req_ready[p]) begin
+        accept_cycles[p].push_back(cycle);
+        if (accept_cycles[p].size() > 64)
+          void'(accept_cycles[p].pop_front());
+      end
+
   always @(negedge clk_core) begin
     if (cycle > run_limit)
       fail($sformatf("watchdog: run passed %0d cycles", run_limit));
@@ -1463,6 +1474,48 @@ module qsc_tb;
                        taken[s], taken[0]));
   endtask
 
+  // Fill requests each slice owes the link: queues whose oldest open request has been in its slice
+  // for SettleCycles, longer than any hit takes, with no fill request on the link since it was taken.
+  // Its fill request is then in the slice's link path. A request is in its slice once its port has
+  // taken two more: the port's skid buffer holds two, and a head for a full slice blocks the other.
+  // Write-backs are left out, as the bench cannot tell which way a miss evicts; the count is a floor.
+  localparam int SettleCycles = 40;
+
+  function automatic void link_backlog(output int owed [8]);
+    longint          entered [4];   // last accept cycle known to have left the port
+    longint unsigned requested [bit [16:0]];
+
+    foreach (owed[s])
+      owed[s] = 0;
+
+    foreach (entered[p]) begin
+      int taken = 0;
+      entered[p] = -1;
+      for (int i = accept_cycles[p].size() - 1; i >= 0 && entered[p] < 0; i--)
+        if (accept_cycles[p][i] + SettleCycles <= cycle) begin
+          taken++;
+          if (taken == 3)
+            entered[p] = longint'(accept_cycles[p][i]);
+        end
+    end
+
+    foreach (link_log[i])
+      if (link_log[i].kind == MSG_FILL_REQUEST)
+        requested[link_log[i].qid] = link_log[i].at;
+
+    foreach (sb.queues[qid]) begin
+      qsc_op oldest;
+      if (sb.queues[qid].open.size() == 0 || fill_waiting.exists(qid))
+        continue;
+      oldest = sb.queues[qid].open[0];
+      if (longint'(oldest.accepted) > entered[oldest.port])
+        continue;
+      if (requested.exists(qid) && requested[qid] >= oldest.accepted)
+        continue;
+      owed[qid_slice(qid)]++;
+    end
+  endfunction
+
   task automatic push_churn(int steps);
     for (int j = 0; j < steps; j++)
       for (int p = 0; p < 4; p++)
@@ -1473,6 +1526,8 @@ module qsc_tb;
   task automatic test_credits();
     int released;
     int per_slice [8];
+    int owed [8];
+    int judged;
 
     wait_init_done();
     credit_audit("controller released 4 cycles before the block");
@@ -1487,24 +1542,35 @@ module qsc_tb;
       credit_withhold = 1'b1;
       wait_cycles(150 + pick(200));
       link_run_max = 0;
+      link_backlog(owed);
       released = link_log.size();
       credit_withhold = 1'b0;
       wait_cycles(80);
       if (link_run_max < 16)
         fail($sformatf("DR-04: at most %0d messages back to back after credits returned", link_run_max));
 
-      // every slice has messages waiting, so the link unit's round robin
-      // serves each of them within the first 32 messages
+      // first 32 messages after release
       foreach (per_slice[k]) per_slice[k] = 0;
       for (int i = released; i < released + 32 && i < link_log.size(); i++)
         per_slice[qid_slice(link_log[i].qid)]++;
-      note($sformatf("DR-04: first 32 messages after release by slice: %0d %0d %0d %0d %0d %0d %0d %0d",
-                     per_slice[0], per_slice[1], per_slice[2], per_slice[3], per_slice[4], per_slice[5],
-                     per_slice[6], per_slice[7]));
+      note({$sformatf("DR-04: first 32 messages after release by slice: %0d %0d %0d %0d %0d %0d %0d %0d",
+                      per_slice[0], per_slice[1], per_slice[2], per_slice[3], per_slice[4], per_slice[5],
+                      per_slice[6], per_slice[7]),
+            $sformatf(", owed at release: %0d %0d %0d %0d %0d %0d %0d %0d",
+                      owed[0], owed[1], owed[2], owed[3], owed[4], owed[5], owed[6], owed[7])});
+
+      // Round robin over 8 queues: one that keeps requesting waits 7 grants at most, and a refill reaches
+      // it 4 cycles after a grant, so min(owed, 3) messages leave within 8 + 8 + 3 + 8 = 27 of the 32.
+      judged = 0;
       foreach (per_slice[k])
-        if (per_slice[k] < 3)
-          fail($sformatf("DR-04: slice %0d sent %0d of the first 32 messages after credits returned", k,
-                         per_slice[k]));
+        if (owed[k] > 0) begin
+          judged++;
+          if (per_slice[k] < ((owed[k] < 3) ? owed[k] : 3))
+            fail($sformatf("DR-04: slice %0d owed %0d messages at release and sent %0d of the first 32", k,
+                           owed[k], per_slice[k]));
+        end
+      if (judged == 0)
+        fail("DR-04: no slice owed a link message at release, so the link unit's fairness went unjudged");
       drain();
     end
 
