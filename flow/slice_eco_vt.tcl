@@ -69,8 +69,11 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     }
     close $channel
 
-    # Every change must be a threshold swap: the same cell up to the suffix _L, _R or _SL.
+    # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
+    # size a cell in this session (run 33: place7691 from BUFx10 to BUFx12f); such a change is left
+    # out of the list, since the apply session makes the listed swaps alone.
     set swaps {}
+    set left_out 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
@@ -82,7 +85,9 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
         regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
         regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_base
         if {$old_base ne $new_base} {
-            error "slice_eco_vt: $name changed from $old to $master, not a threshold swap"
+            puts "slice_eco_vt: $name changed from $old to $master, not a threshold swap: left out"
+            incr left_out
+            continue
         }
         lappend swaps [list $name $master]
     }
@@ -95,7 +100,7 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     set channel [open $swap_file w]
     foreach swap $swaps { puts $channel $swap }
     close $channel
-    puts "slice_eco_vt: [llength $swaps] threshold swaps written to $swap_file"
+    puts "slice_eco_vt: [llength $swaps] threshold swaps written to $swap_file, $left_out other changes left out"
 } else {
     set channel [open $swap_file]
     set count 0
