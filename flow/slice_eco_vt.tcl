@@ -69,6 +69,35 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     }
     close $channel
 
+    # Launch flops of the paths under the setup margin
+    # The resizer leaves scan flops alone (SDF* is barred), so a miss whose logic is all SLVT stays:
+    # run 33's swaps alone left -0.5 ps on u_miss_handler.replay_entry[1], every cell on the path SLVT
+    # but its two flops (this session read +0.7 ps only with a resize and pin swaps that are not kept).
+    # The launch flop of each path still under the 5 ps margin, up to ten paths to an endpoint, takes
+    # its SLVT flavour, kept only while the hold slack of its own paths stays at 5 ps or more.
+    set hold_floor 5.0
+    # The paths go stale at the first swap, so their launch cells are read first.
+    set launch_cells {}
+    foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 100 -endpoint_path_count 10] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {[llength $cell] == 1} { lappend launch_cells [get_full_name $cell] }
+    }
+    foreach name [lsort -unique $launch_cells] {
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        if {![regsub {^(SDF\S+)_ASAP7_75t_(L|R)$} $master {\1_ASAP7_75t_SL} faster]} continue
+        replace_cell $cell $faster
+        set hold ""
+        set hold_paths [find_timing_paths -from $cell -path_delay min]
+        if {[llength $hold_paths] > 0} { set hold [get_property [lindex $hold_paths 0] slack] }
+        if {$hold eq "" || $hold < $hold_floor} {
+            puts "slice_eco_vt: [get_full_name $cell] kept as $master, hold would be $hold ps"
+            replace_cell $cell $master
+            continue
+        }
+        puts "slice_eco_vt: [get_full_name $cell] from $master to $faster for setup (hold $hold ps)"
+    }
+
     # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
     # size a cell in this session (run 33: place7691 from BUFx10 to BUFx12f); such a change is left
     # out of the list, since the apply session makes the listed swaps alone.
