@@ -1528,6 +1528,10 @@ module qsc_tb;
     int per_slice [8];
     int owed [8];
     int judged;
+    int early [8];        // first 16 messages after release
+    int most [8];         // bound on early, 16 where unjudged
+    int busy_others;
+    int share_judged;
 
     wait_init_done();
     credit_audit("controller released 4 cycles before the block");
@@ -1553,11 +1557,44 @@ module qsc_tb;
       foreach (per_slice[k]) per_slice[k] = 0;
       for (int i = released; i < released + 32 && i < link_log.size(); i++)
         per_slice[qid_slice(link_log[i].qid)]++;
+      foreach (early[k]) early[k] = 0;
+      for (int i = released; i < released + 16 && i < link_log.size(); i++)
+        early[qid_slice(link_log[i].qid)]++;
+
+      // Each other slice sends once in every turn of the round robin while it has messages, so a slice's
+      // c-th grant needs c + sum over the others of min(owed, c - 1) <= 16; the first c past that is slack.
+      // A slice is judged only with four others owing 2 or more, which keeps a turn longer than a refill.
+      share_judged = 0;
+      foreach (most[k]) begin
+        int need;
+        most[k] = 16;
+        busy_others = 0;
+        foreach (owed[j])
+          if (j != k && owed[j] >= 2)
+            busy_others++;
+        if (busy_others < 4)
+          continue;
+
+        share_judged++;
+        most[k] = 1;
+        do begin
+          most[k]++;
+          need = most[k];
+          foreach (owed[j])
+            if (j != k)
+              need += (owed[j] < most[k] - 1) ? owed[j] : most[k] - 1;
+        end while (need <= 16);
+      end
+
       note({$sformatf("DR-04: first 32 messages after release by slice: %0d %0d %0d %0d %0d %0d %0d %0d",
                       per_slice[0], per_slice[1], per_slice[2], per_slice[3], per_slice[4], per_slice[5],
                       per_slice[6], per_slice[7]),
             $sformatf(", owed at release: %0d %0d %0d %0d %0d %0d %0d %0d",
-                      owed[0], owed[1], owed[2], owed[3], owed[4], owed[5], owed[6], owed[7])});
+                      owed[0], owed[1], owed[2], owed[3], owed[4], owed[5], owed[6], owed[7]),
+            $sformatf(", first 16: %0d %0d %0d %0d %0d %0d %0d %0d",
+                      early[0], early[1], early[2], early[3], early[4], early[5], early[6], early[7]),
+            $sformatf(" against at most %0d %0d %0d %0d %0d %0d %0d %0d",
+                      most[0], most[1], most[2], most[3], most[4], most[5], most[6], most[7])});
 
       // Round robin over 8 queues: one that keeps requesting waits 7 grants at most, and a refill reaches
       // it 4 cycles after a grant, so min(owed, 3) messages leave within 8 + 8 + 3 + 8 = 27 of the 32.
@@ -1571,6 +1608,13 @@ module qsc_tb;
         end
       if (judged == 0)
         fail("DR-04: no slice owed a link message at release, so the link unit's fairness went unjudged");
+
+      foreach (early[k])
+        if (early[k] > most[k])
+          fail($sformatf("DR-04: slice %0d sent %0d of the first 16 messages after release, at most %0d expected",
+                         k, early[k], most[k]));
+      if (share_judged == 0)
+        fail("DR-04: no slice had four others owing 2 link messages at release, so no share was judged");
       drain();
     end
 
