@@ -398,8 +398,19 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - 0 router violations at both levels; slice DRC and LVS pass; top LVS passes, DRC not run
      - slice 33,530; top 44,065
      - slice 60.1% of the core; top 85.3% with the slices
+   * - 33 both levels rebuilt: port buffers by their pins, slice clock trunk buffered every 50 um, slice clock cells apart on the rails, DR-04 check from owed messages
+     - d017b8c, a7c6cc3, 52b66a3
+     - slice and top
+     - slice: GDS, ECO, threshold round, sign-off in two parts (fails ir); top: GDS, ECO, threshold round, sign-off without DRC (open slack on input hold, clocks)
+     - slice +2.0 (sign-off); top setup met (flow's final report +4.8 after the ECO), scan_out met
+     - 0
+     - slice +3.3; top -16.3 at FF on input ports (sign-off)
+     - none
+     - 0 router violations at both levels; slice DRC and LVS pass; top LVS passes, DRC not run
+     - slice 33,530; top 47,808
+     - slice 60.1% of the core; top 85.5% with the slices
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_.
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_, `33_port_buffers_rail_spread.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -433,3 +444,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _30_bench_reset_epoch.rst: 30_bench_reset_epoch.rst
 .. _31_top_reset_views.rst: 31_top_reset_views.rst
 .. _32_link_pick_rebuild.rst: 32_link_pick_rebuild.rst
+.. _33_port_buffers_rail_spread.rst: 33_port_buffers_rail_spread.rst

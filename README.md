@@ -2,41 +2,41 @@
 
 Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 64-bit state words (head, tail, packet and byte counts, parity) of the 16K most active of 128K egress queues, takes read, enqueue and dequeue updates on four valid/ready ports at up to four a cycle, and fills and writes back lines over a 96-bit credit link to the queue-state memory controller. It is built in ASAP7 at 1.0 GHz as one top level, `qsc_top`, with eight copies of one hardened slice, `qsc_slice`, and 80 `fakeram_256x64` macros.
 
-<img src="runs/img/qsc_top_route_31.png" width="240" alt="routed qsc_top, run 31"> <img src="runs/img/qsc_slice_route_21.png" width="120" alt="routed qsc_slice">
+<img src="runs/img/qsc_top_route_33.png" width="240" alt="routed qsc_top, run 33"> <img src="runs/img/qsc_slice_route_33.png" width="120" alt="routed qsc_slice, run 33">
 
-The top after its ECO and threshold round (run 31) and the slice after its ECO (run 21; run 28 rebuilt it to the same picture).
+The top after its ECO and threshold round and the slice after its ECO, both of run 33.
 
 ## Status
 
-Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 32 rebuilt both levels (commit 1a4f1dc; the top's threshold round from commit 1911c6c) for run 31's three top failures: the link unit's message pick now takes two cycles, the RTL checks start only after four cycles of reset, and the clk_cfg leaves are regrouped after the tree. On the top's result, sign-off reads +10.6 ps of internal setup at the slow corner and +1.6 ps of hold (the pick is met; run 31 read -16.0 ps), every clk_cfg pin passes its slew and skew, and the gatesim fault of run 31 is gone (24 of 24 runs on run 31's netlists with the new check rule). Run 32 is not a release either:
+Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 33 rebuilt both levels from an empty build folder (the flow at commits f4e8acb and d017b8c, the slice's threshold round at a7c6cc3, the bench at 52b66a3). It mends three of run 32's failures: the top meets setup everywhere, scan_out included, since the port buffers now stand beside their pins; the slice clock trunk passes its slew with a buffer every 50 um; and the bench's DR-04 check judges each slice by the messages it owes the link at release, so gatesim passes 24 of 24 runs at the top. Run 33 is not a release either:
 
-- the slice fails its sign-off on IR (0.447% on VSS against 0.4%, at a BUFx24 dummy load of the clock tree one row from its driver) and on gatesim, where the bench's DR-04 fairness check fails from seed 3 on a premise that its stimulus does not make sure of (traced: the slice had nothing to send);
-- the top's sign-off (all checks but DRC) leaves open scan_out[7], 85.5 ps short at the slow corner (chain 7 ends at the spine's east end, its pin stands over slice 2); 125.6 ps of clock slew on one gated leaf of the new pick registers and 71.4 ps of port skew at scan_head_q[4]; 353.9 ps of slew on the slice clock trunk after the ECO's reroute; and the same DR-04 failure. Its levels check fails because the slice's run failed. Flat timing adds a 2.5 ps hold miss into u_slice_0 at the fast corner.
+- the slice fails its IR check (0.415% on VDD and 0.401% on VSS against 0.4%), at single BUFx24 buffers of the register tree between the M5 straps;
+- the top's sign-off (every check but DRC) fails hold on input ports (-16.3 ps at FF on mem_rsp_data into the link unit, 91 endpoints, and a few ps at SS and TT), which the port buffer move exposed, and the port skew of scan_head_q[5] (54.8 ps against 50). Its levels check fails because the slice did not pass a whole run.
 
-Each item is in `signoff/pending` with its cause and next step, and runs/32_link_pick_rebuild.rst gives the figures. The regroup for every clock tree (commit 1911c6c) was tried on run 32's tree database only and has not yet been in a flow run. Run 31's top (commit 7bfb40d) was the last whole sign-off with DRC; run 28's top (commit b6227ca) said SIGNOFF PASS but failed flat timing.
+Each item is in `signoff/pending` with its cause and next step, and runs/33_port_buffers_rail_spread.rst gives the figures. Run 31's top (commit 7bfb40d) was the last whole sign-off with DRC; run 28's top (commit b6227ca) said SIGNOFF PASS but failed flat timing. Flat timing was not run on run 33's result.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805; 31, 7bfb40d |
 | hit latency at most 12 cycles | 10 cycles | 21; 31 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +2.6 ps (sign-off, extracted) | 32, 1a4f1dc |
-| clk_core 1.0 GHz at SS with OCV, top | internal setup +10.6 ps; output setup -85.5 ps at scan_out[7] (sign-off, extracted): not met | 32, 1a4f1dc and 1911c6c |
-| hold at SS and FF | slice +9.7 ps; top +1.6 ps, the worst of both corners and modes (sign-off) | 32 |
-| flat timing across both levels, both modes, both corners | func SS setup -95.4 ps (scan_out[7]), hold +6.2 ps; func FF hold -2.5 ps into u_slice_0; shift SS met; shift FF hold -1.9 ps: not met (run 31: setup -16.0 ps, hold met) | 32 |
-| SLVT at most 25% of cells | slice 7.9%, top 7.3% of the results' standard cells | 32 |
-| slice at 56% utilization, rectangular | 60.1% at the end (run 31: 55.3% after placement, 59.7% at the end); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 32 |
-| slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 32; 28 |
-| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.3% with the slices; 44,065 standard cells (run 31: 43,413, 10,322 of them hold buffers and 2,123 scan-input buffers) | 32; 31 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.407% on VDD and 0.447% on VSS at 67.8 mW: not met (run 28: 0.363% and 0.367%); top 1.202% on VDD and 1.219% on VSS at 558.5 mW, 80 bumps; 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 32 |
-| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass (run 32); top: 0 router violations and LVS pass (run 32), DRC not run on run 32 (passed on run 31's result in 56 minutes) | 32; 31 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup +2.0 ps (sign-off, extracted) | 33, a7c6cc3 |
+| clk_core 1.0 GHz at SS with OCV, top | setup +4.5 ps, scan_out included (sign-off, extracted) | 33, d017b8c |
+| hold at SS and FF | slice +3.3 ps (sign-off); top -16.3 ps at FF on input ports (91 endpoints, and -0.6 ps at SS), not met | 33 |
+| flat timing across both levels, both modes, both corners | not run on run 33; run 32: func SS setup -95.4 ps (scan_out[7]), func FF hold -2.5 ps into u_slice_0, shift FF hold -1.9 ps: not met | 32 |
+| SLVT at most 25% of cells | slice 7.9%, top 6.9% of the results' standard cells | 33 |
+| slice at 56% utilization, rectangular | 60.1% at the end (run 31: 55.3% after placement, 59.7% at the end); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 33 |
+| slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 33; 28 |
+| top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.5% with the slices; 47,808 standard cells (run 32: 44,065; run 31: 43,413, 10,322 of them hold buffers and 2,123 scan-input buffers) | 33; 31 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.415% on VDD and 0.401% on VSS at 67.8 mW: not met (run 32: 0.407% and 0.447%); top 1.219% at 560.4 mW, 80 bumps; 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 33 |
+| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass (run 33); top: 0 router violations and LVS pass (run 33), DRC not run on runs 32 and 33 (passed on run 31's result in 56 minutes) | 33; 31 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
-| mutants | top 93.3% of all and 95% of control, slice 96.7% and 95% (at least 85% and 70%), same survivors as run 26 | 32, 1a4f1dc |
-| scan shift through every chain | slice 2 of 2 chains, top 9 of 9 chains (46,780 scan flops and 8 head registers), on run 32's final netlists | 32 |
-| BIST on final netlists | test=bist, with a fault in one macro, passes on both levels' synthesized and final netlists in run 32's gatesim (22 of 24 at each level: test=credits fails from seed 3, `qsc_slice:gatesim`, `qsc_top:gatesim`) | 32 |
+| mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90) with the DR-04 share check; slice 96.7% and 95% in run 32 | 33, 52b66a3; 32 |
+| scan shift through every chain | slice 2 of 2 chains, top 9 of 9 chains (46,780 scan flops and 8 head registers), on run 33's final netlists | 33 |
+| BIST on final netlists | test=bist, with a fault in one macro, passes on the top's synthesized and final netlists in run 33's gatesim (24 of 24 runs, test=credits included) | 33 |
 
-Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32).
+Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open (`signoff/pending`): the top's output setup at scan_out[7] (`qsc_top:slack`); a gated pick leaf's clock slew and scan_head_q[4]'s port skew (`qsc_top:clocks`); the slice clock trunk's slew after the ECO (`qsc_top:electrical`); the bench's DR-04 fairness premise at both levels (`qsc_slice:gatesim`, `qsc_top:gatesim`); the slice's IR drop (`qsc_slice:ir`); flat timing at scan_out[7] and a few ps of hold into u_slice_0 that the hierarchical reading does not see (`flat_timing`); the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (about 60,000 of some 305,000 placed cells serve hold, runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
+Open (`signoff/pending`): hold on the top's input ports and the port skew of scan_head_q[5] (`qsc_top:slack`, `qsc_top:clocks`); the slice's IR drop (`qsc_slice:ir`); the slice's gatesim with the new DR-04 check, which was still running when run 33's records were written (`qsc_slice:gatesim`); flat timing, not run on run 33 (`flat_timing`); the top's DRC on run 33's result; the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
 
 ## RTL freeze
 
