@@ -113,7 +113,7 @@ Power
 Known weaknesses
 ----------------
 
-- The top is not signed off. Run 32 meets the link unit's message pick (internal setup +10.6 ps at the slow corner) and mends the clk_cfg clock slew, but scan_out[7] misses its output budget by 85.5 ps at the slow corner, one gated leaf of the pick registers and the slice clock trunk exceed their slew limits, scan_head_q[4]'s port skew is 71.4 ps against 50, and the slice misses its IR limit (0.447% against 0.4%); runs/32_link_pick_rebuild.rst and signoff/pending give the causes.
+- The top is not signed off. Run 33 meets setup at the slow corner, scan_out included (+4.5 ps), and mends the slice clock trunk's slew and the pick leaf's clock slew, but misses hold on input ports at the fast corner (-16.3 ps on mem_rsp_data into the link unit), scan_head_q[5]'s port skew is 54.8 ps against 50, and the slice misses its IR limit (0.415% against 0.4%); runs/33_port_buffers_rail_spread.rst and signoff/pending give the causes.
 - About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).
 - The macros have a typical-only timing and power view. Their timing carries a wider derate (0.90 / 1.10) in both levels' SDCs, and every power and IR figure that includes them is an estimate.
 - The hierarchical reading puts a slice's clock about 5 ps later than flat timing, because the top's timing lumps the slice's 16 fF clock pin. Flat timing (``make flat-timing``) reads both levels together and is the reference for paths that cross a slice edge.
