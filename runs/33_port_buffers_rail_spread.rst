@@ -31,7 +31,7 @@ Slice
      - final report +0.24
      - 20 swaps, 1 resize left out, every wire kept; 33,530 standard cells, 60.1% of the core, SLVT 7.9%
 
-The slice's result views did not change in content, so the top's ECO took them as they were. Sign-off of the slice in two parts (``--only logic,layout,decks,timing``, then ``--only function``; the second was still running, at its gatesim and mutants, when this record was written):
+The slice's result views did not change in content, so the top's ECO took them as they were. Sign-off of the slice in two parts (``--only logic,layout,decks,timing``, then ``--only function``):
 
 ::
 
@@ -40,6 +40,7 @@ The slice's result views did not change in content, so the top's ECO took them a
            fail drop/VDD: 0.415 % (at most 0.4), 2.9 mV at clkbuf_2_2__f_clk_core_regs (43.092, 117.45)
            fail drop/VSS: 0.40129 % (at most 0.4), 2.81 mV at clkbuf_2_1__f_clk_core_regs (53.568, 51.84)
 
+- function: bench 15 of 15, coverage, mutants (survivors 11 and 105, as before) and gatesim 24 of 24 pass, test=credits included (row qsc_slice:gatesim removed).
 - slack: setup +2.0 ps at SS, hold +3.3 ps at FF. Power 67.8 mW. DRC, LVS, equivalence, rtl, routing, electrical and clocks pass.
 - ir: the VSS peak of run 32 (0.447% at the clkload2 pair) is gone; what is left is a single BUFx24 of the register tree on rails that reach the nearest M5 strap after up to 2.7 um. Row qsc_slice:ir gives the next step.
 - Own checks on the result: scan shift 2 of 2 chains; Vt share 7.9% SLVT; floorplan fails utilisation only (60.1% against 56 +- 3%).

@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO, both of r
 
 ## Status
 
-Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 33 rebuilt both levels from an empty build folder (the flow at commits f4e8acb and d017b8c, the slice's threshold round at a7c6cc3, the bench at 52b66a3). It mends three of run 32's failures: the top meets setup everywhere, scan_out included, since the port buffers now stand beside their pins; the slice clock trunk passes its slew with a buffer every 50 um; and the bench's DR-04 check judges each slice by the messages it owes the link at release, so gatesim passes 24 of 24 runs at the top. Run 33 is not a release either:
+Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 33 rebuilt both levels from an empty build folder (the flow at commits f4e8acb and d017b8c, the slice's threshold round at a7c6cc3, the bench at 52b66a3). It mends three of run 32's failures: the top meets setup everywhere, scan_out included, since the port buffers now stand beside their pins; the slice clock trunk passes its slew with a buffer every 50 um; and the bench's DR-04 check judges each slice by the messages it owes the link at release, so gatesim passes 24 of 24 runs at both levels. Run 33 is not a release either:
 
 - the slice fails its IR check (0.415% on VDD and 0.401% on VSS against 0.4%), at single BUFx24 buffers of the register tree between the M5 straps;
 - the top's sign-off (every check but DRC) fails hold on input ports (-16.3 ps at FF on mem_rsp_data into the link unit, 91 endpoints, and a few ps at SS and TT), which the port buffer move exposed, and the port skew of scan_head_q[5] (54.8 ps against 50). Its levels check fails because the slice did not pass a whole run.
@@ -30,13 +30,13 @@ Each item is in `signoff/pending` with its cause and next step, and runs/33_port
 | IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.415% on VDD and 0.401% on VSS at 67.8 mW: not met (run 32: 0.407% and 0.447%); top 1.219% at 560.4 mW, 80 bumps; 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 33 |
 | routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass (run 33); top: 0 router violations and LVS pass (run 33), DRC not run on runs 32 and 33 (passed on run 31's result in 56 minutes) | 33; 31 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
-| mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90) with the DR-04 share check; slice 96.7% and 95% in run 32 | 33, 52b66a3; 32 |
+| mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90), slice survivors 11 and 105, with the DR-04 share check (at least 85% and 70%) | 33, 52b66a3 |
 | scan shift through every chain | slice 2 of 2 chains, top 9 of 9 chains (46,780 scan flops and 8 head registers), on run 33's final netlists | 33 |
-| BIST on final netlists | test=bist, with a fault in one macro, passes on the top's synthesized and final netlists in run 33's gatesim (24 of 24 runs, test=credits included) | 33 |
+| BIST on final netlists | test=bist, with a fault in one macro, passes on both levels' synthesized and final netlists in run 33's gatesim (24 of 24 runs at each level, test=credits included) | 33 |
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open (`signoff/pending`): hold on the top's input ports and the port skew of scan_head_q[5] (`qsc_top:slack`, `qsc_top:clocks`); the slice's IR drop (`qsc_slice:ir`); the slice's gatesim with the new DR-04 check, which was still running when run 33's records were written (`qsc_slice:gatesim`); flat timing, not run on run 33 (`flat_timing`); the top's DRC on run 33's result; the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
+Open (`signoff/pending`): hold on the top's input ports and the port skew of scan_head_q[5] (`qsc_top:slack`, `qsc_top:clocks`); the slice's IR drop (`qsc_slice:ir`); flat timing, not run on run 33 (`flat_timing`); the top's DRC on run 33's result; the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
 
 ## RTL freeze
 
