@@ -70,6 +70,12 @@ source [file join [file dirname [info script]] clock_rail_spread.tcl]
 foreach inst [clock_rail_spread $block] {
     if {!($inst in $moved)} { lappend moved $inst }
 }
+# Then each of them whose centre lies away from the M5 strap pairs moves under one (run 33's IR drop).
+# The aligned cells are held while the legaliser moves the ordinary cells around them aside.
+lassign [clock_strap_align $block] aligned freed
+foreach inst [concat $aligned $freed] {
+    if {!($inst in $moved)} { lappend moved $inst }
+}
 
 # REPAIR
 # Setup by threshold swaps alone, with margin. Sizing and buffering change footprints, and the
@@ -91,11 +97,14 @@ foreach inst [$block getInsts] {
 # The moved clock buffers keep eight sites (0.43 um) clear on each side while legalised: set beside a
 # register, one took the access to its SE pin and routing stopped there (DRT-1231, run 17's ECO).
 set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 8 -right 8
+foreach inst $aligned { $inst setPlacementStatus LOCKED }
 detailed_placement
+foreach inst $aligned { $inst setPlacementStatus PLACED }
 set_placement_padding -masters BUFx12f_ASAP7_75t_L -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 clock_rail_report $block
+clock_strap_report $block
 report_state "after repair, before routing"
 orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
 
