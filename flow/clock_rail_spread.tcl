@@ -193,7 +193,7 @@ proc clock_rail_report {block {large_pattern {^BUFx(24|16f|12f)_}} {pitch_um 5.4
 # 0.401% on VSS at clkbuf_2_1__f_clk_core_regs against 0.4%; the memories beside them read 0.34%, so
 # the rest is the cells' own stretch of row rail. clkbuf_2_2__f's centre lay 2.0 um from the nearest
 # pair of M5 straps (VDD and VSS stand 0.192 um apart, a pair every 5.4 um), where the via stacks to
-# the rails are. Each large cell of the ungated tree whose centre lies more than tolerance_um from the
+# the rails are. Each chosen large cell of the ungated tree whose centre lies more than tolerance_um from the
 # middle of a strap pair moves onto the site, in its own row or two rows up or down, whose centre is
 # nearest that middle (within a quarter of the tolerance), unless the site overlaps a fixed cell, a
 # macro or another large cell of the tree, or puts it on a rail beside another large cell of the tree
@@ -229,7 +229,8 @@ proc stretch_overlaps {boxes x y width height} {
 
 # Returns {aligned freed}: the large cells set onto a strap pair, and the ordinary cells set free
 # around them.
-proc clock_strap_align {block {large_pattern {^BUFx(24|16f|12f)_}} {pitch_um 5.4} {tolerance_um 0.8}} {
+# name_pattern picks the cells of the ungated tree that are aligned; each must also be a large cell.
+proc clock_strap_align {block name_pattern {large_pattern {^BUFx(24|16f|12f)_}} {pitch_um 5.4} {tolerance_um 0.8}} {
     set dbu [$block getDbUnitsPerMicron]
     set row_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
     set pitch_dbu [expr {round($pitch_um * $dbu)}]
@@ -275,7 +276,10 @@ proc clock_strap_align {block {large_pattern {^BUFx(24|16f|12f)_}} {pitch_um 5.4
     set aligned {}
     set freed {}
     set already 0
+    set chosen 0
     foreach inst $large {
+        if {![regexp $name_pattern [$inst getName]]} continue
+        incr chosen
         set box [$inst getBBox]
         set width [expr {[$box xMax] - [$box xMin]}]
         set height [expr {[$box yMax] - [$box yMin]}]
@@ -345,7 +349,7 @@ proc clock_strap_align {block {large_pattern {^BUFx(24|16f|12f)_}} {pitch_um 5.4
             }
         }
     }
-    puts "clock_strap_align: [llength $large] large cells of the ungated tree, $already already within\
+    puts "clock_strap_align: $chosen of [llength $large] large cells of the ungated tree chosen, $already already within\
           $tolerance_um um of a strap pair, [llength $aligned] moved, [llength $freed] ordinary cells set free around them"
     return [list $aligned $freed]
 }

@@ -70,9 +70,13 @@ source [file join [file dirname [info script]] clock_rail_spread.tcl]
 foreach inst [clock_rail_spread $block] {
     if {!($inst in $moved)} { lappend moved $inst }
 }
-# Then each of them whose centre lies away from the M5 strap pairs moves under one (run 33's IR drop).
-# The aligned cells are held while the legaliser moves the ordinary cells around them aside.
-lassign [clock_strap_align $block] aligned freed
+# Then the register tree's four second-level buffers, where run 33's IR peaks lay, move under a strap
+# pair if they stand away from one. The aligned cells are held while the legaliser moves the ordinary
+# cells around them aside. Run 34 aligned every large cell of the ungated tree (55 moved): the clock
+# of u_miss_handler.g_slot[3] then came 6 ps later through clkbuf_1_1__f_clk_core (moved 2.66 um) and
+# clkbuf_leaf_7_clk_core, the capture clock of replay_entry[1] 2.5 ps earlier, and the slice's final
+# report read -6.3 ps there (+0.24 in run 33).
+lassign [clock_strap_align $block {^clkbuf_2_\d+__f_clk_core_regs$}] aligned freed
 foreach inst [concat $aligned $freed] {
     if {!($inst in $moved)} { lappend moved $inst }
 }

@@ -69,6 +69,24 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     }
     close $channel
 
+    # Changes other than threshold swaps are undone here, before the flops are judged: the apply
+    # session leaves them out, and in run 34 the choosing session judged the flops with _26735_ at
+    # OR3x2, read -4.9 ps, and left slot_entry_q[50] as it was, where the apply session read -6.3.
+    set db [ord::get_db]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} continue
+        set old [dict get $before $name]
+        set master [[$inst getMaster] getName]
+        if {$old eq $master} continue
+        regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} new_base
+        if {$old_base ne $new_base} {
+            puts "slice_eco_vt: $name changed from $old to $master, not a threshold swap: undone"
+            $inst swapMaster [$db findMaster $old]
+        }
+    }
+
     # Launch flops of the paths under the setup margin
     # The resizer leaves scan flops alone (SDF* is barred), so a miss whose logic is all SLVT stays:
     # run 33's swaps alone left -0.5 ps on u_miss_handler.replay_entry[1], every cell on the path SLVT
@@ -78,17 +96,26 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     set hold_floor 5.0
     # The paths go stale at the first swap, so their launch cells are read first.
     set launch_cells {}
+    # The capture flop of each such path takes its SLVT flavour too (a shorter setup time), kept only
+    # while the hold slack of the paths into it stays at 5 ps or more.
+    set capture_cells {}
     foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 100 -endpoint_path_count 10] {
         set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
         if {[llength $cell] == 1} { lappend launch_cells [get_full_name $cell] }
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {[llength $cell] == 1} { lappend capture_cells [get_full_name $cell] }
     }
-    foreach name [lsort -unique $launch_cells] {
+    set flops {}
+    foreach name [lsort -unique $launch_cells] { lappend flops [list $name -from] }
+    foreach name [lsort -unique $capture_cells] { lappend flops [list $name -to] }
+    foreach entry $flops {
+        lassign $entry name side
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
         if {![regsub {^(SDF\S+)_ASAP7_75t_(L|R)$} $master {\1_ASAP7_75t_SL} faster]} continue
         replace_cell $cell $faster
         set hold ""
-        set hold_paths [find_timing_paths -from $cell -path_delay min]
+        set hold_paths [find_timing_paths $side $cell -path_delay min]
         if {[llength $hold_paths] > 0} { set hold [get_property [lindex $hold_paths 0] slack] }
         if {$hold eq "" || $hold < $hold_floor} {
             puts "slice_eco_vt: [get_full_name $cell] kept as $master, hold would be $hold ps"
