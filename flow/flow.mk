@@ -201,15 +201,17 @@ TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco SLICE_V
 top-eco: top-final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_ECO_RESULTS)/6_final.gds
 
-# The ECO times the top against the slice's result views, so a change of their content sends the top
-# through its ECO again (a digest in the build folder, rewritten only when it differs).
+# The ECO sources the committed SDC afresh (flow/top_eco.tcl), so a change of its content sends the top
+# through its ECO again, as does a change of the slice's result views, which the ECO times the top
+# against (a digest in the build folder, rewritten only when it differs).
 slice_result_views_digest = $(shell mkdir -p $(FLOW_REPO)/build/flow/eco_inputs && \
     digest=$$(cat $(SLICE_RESULT_VIEW_DIR)/qsc_slice.lef $(SLICE_RESULT_VIEW_DIR)/qsc_slice_slow.lib \
         $(SLICE_RESULT_VIEW_DIR)/qsc_slice_fast.lib $(SLICE_RESULT_VIEW_DIR)/qsc_slice_typical.lib 2>/dev/null | md5sum) && \
     file=$(FLOW_REPO)/build/flow/eco_inputs/slice_result_views.md5 && \
     { [ -f $$file ] && [ "$$(cat $$file)" = "$$digest" ] || echo "$$digest" > $$file; } && echo $$file)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) $(slice_result_views_digest)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
+    $(call eco_input,constraints/qsc_top.sdc) $(slice_result_views_digest)
 	mkdir -p $(TOP_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
