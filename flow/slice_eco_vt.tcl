@@ -91,7 +91,7 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     # The resizer leaves scan flops alone (SDF* is barred), so a miss whose logic is all SLVT stays:
     # run 33's swaps alone left -0.5 ps on u_miss_handler.replay_entry[1], every cell on the path SLVT
     # but its two flops (this session read +0.7 ps only with a resize and pin swaps that are not kept).
-    # The launch flop of each path still under the 5 ps margin, up to ten paths to an endpoint, takes
+    # The launch flop of each path still under the 5 ps margin, up to 100 paths to an endpoint, takes
     # its SLVT flavour, kept only while the hold slack of its own paths stays at 5 ps or more.
     set hold_floor 5.0
     # The paths go stale at the first swap, so their launch cells are read first.
@@ -99,7 +99,9 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     # The capture flop of each such path takes its SLVT flavour too (a shorter setup time), kept only
     # while the hold slack of the paths into it stays at 5 ps or more.
     set capture_cells {}
-    foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 100 -endpoint_path_count 10] {
+    # Up to 100 paths an endpoint: replay_entry[1] takes paths from the same bits of all 16 slots, and
+    # with ten a run 34 trial left g_slot[10].slot_entry_q[51] (LVT) at -2.0 ps behind slot 3's.
+    foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 500 -endpoint_path_count 100] {
         set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
         if {[llength $cell] == 1} { lappend launch_cells [get_full_name $cell] }
         set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
