@@ -94,37 +94,41 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     # The launch flop of each path still under the 5 ps margin, up to 100 paths to an endpoint, takes
     # its SLVT flavour, kept only while the hold slack of its own paths stays at 5 ps or more.
     set hold_floor 5.0
-    # The paths go stale at the first swap, so their launch cells are read first.
-    set launch_cells {}
-    # The capture flop of each such path takes its SLVT flavour too (a shorter setup time), kept only
-    # while the hold slack of the paths into it stays at 5 ps or more.
-    set capture_cells {}
-    # Up to 100 paths an endpoint: replay_entry[1] takes paths from the same bits of all 16 slots, and
-    # with ten a run 34 trial left g_slot[10].slot_entry_q[51] (LVT) at -2.0 ps behind slot 3's.
-    foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 500 -endpoint_path_count 100] {
-        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
-        if {[llength $cell] == 1} { lappend launch_cells [get_full_name $cell] }
-        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-        if {[llength $cell] == 1} { lappend capture_cells [get_full_name $cell] }
-    }
-    set flops {}
-    foreach name [lsort -unique $launch_cells] { lappend flops [list $name -from] }
-    foreach name [lsort -unique $capture_cells] { lappend flops [list $name -to] }
-    foreach entry $flops {
-        lassign $entry name side
-        set cell [get_cells $name]
-        set master [get_property $cell ref_name]
-        if {![regsub {^(SDF\S+)_ASAP7_75t_(L|R)$} $master {\1_ASAP7_75t_SL} faster]} continue
-        replace_cell $cell $faster
-        set hold ""
-        set hold_paths [find_timing_paths $side $cell -path_delay min]
-        if {[llength $hold_paths] > 0} { set hold [get_property [lindex $hold_paths 0] slack] }
-        if {$hold eq "" || $hold < $hold_floor} {
-            puts "slice_eco_vt: [get_full_name $cell] kept as $master, hold would be $hold ps"
-            replace_cell $cell $master
-            continue
+    # Three passes, each on the paths as the last left them: the first pass of a run 34 trial left
+    # g_slot[10].slot_entry_q[51] at -1.8 ps, which was not under the margin when the paths were read.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        # The paths go stale at the first swap, so their launch cells are read first.
+        set launch_cells {}
+        # The capture flop of each such path takes its SLVT flavour too (a shorter setup time), kept only
+        # while the hold slack of the paths into it stays at 5 ps or more.
+        set capture_cells {}
+        # Up to 100 paths an endpoint: replay_entry[1] takes paths from the same bits of all 16 slots, and
+        # with ten a run 34 trial left g_slot[10].slot_entry_q[51] (LVT) at -2.0 ps behind slot 3's.
+        foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 500 -endpoint_path_count 100] {
+            set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+            if {[llength $cell] == 1} { lappend launch_cells [get_full_name $cell] }
+            set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+            if {[llength $cell] == 1} { lappend capture_cells [get_full_name $cell] }
         }
-        puts "slice_eco_vt: [get_full_name $cell] from $master to $faster for setup (hold $hold ps)"
+        set flops {}
+        foreach name [lsort -unique $launch_cells] { lappend flops [list $name -from] }
+        foreach name [lsort -unique $capture_cells] { lappend flops [list $name -to] }
+        foreach entry $flops {
+            lassign $entry name side
+            set cell [get_cells $name]
+            set master [get_property $cell ref_name]
+            if {![regsub {^(SDF\S+)_ASAP7_75t_(L|R)$} $master {\1_ASAP7_75t_SL} faster]} continue
+            replace_cell $cell $faster
+            set hold ""
+            set hold_paths [find_timing_paths $side $cell -path_delay min]
+            if {[llength $hold_paths] > 0} { set hold [get_property [lindex $hold_paths 0] slack] }
+            if {$hold eq "" || $hold < $hold_floor} {
+                puts "slice_eco_vt: [get_full_name $cell] kept as $master, hold would be $hold ps"
+                replace_cell $cell $master
+                continue
+            }
+            puts "slice_eco_vt: [get_full_name $cell] from $master to $faster for setup (hold $hold ps)"
+        }
     }
 
     # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
