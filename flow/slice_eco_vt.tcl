@@ -94,9 +94,11 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
     # The launch flop of each path still under the 5 ps margin, up to 100 paths to an endpoint, takes
     # its SLVT flavour, kept only while the hold slack of its own paths stays at 5 ps or more.
     set hold_floor 5.0
-    # Three passes, each on the paths as the last left them: the first pass of a run 34 trial left
-    # g_slot[10].slot_entry_q[51] at -1.8 ps, which was not under the margin when the paths were read.
-    for {set pass 1} {$pass <= 3} {incr pass} {
+    # Passes until one swaps nothing (at most eight), each on the paths as the last left them: one
+    # pass of a run 34 trial left g_slot[10].slot_entry_q[51] at -1.8 ps, and three left
+    # g_slot[14].slot_entry_q[51] at -0.7 ps, neither under the margin when the paths were read.
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set swapped_in_pass 0
         # The paths go stale at the first swap, so their launch cells are read first.
         set launch_cells {}
         # The capture flop of each such path takes its SLVT flavour too (a shorter setup time), kept only
@@ -128,7 +130,10 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
                 continue
             }
             puts "slice_eco_vt: [get_full_name $cell] from $master to $faster for setup (hold $hold ps)"
+            incr swapped_in_pass
         }
+        puts "slice_eco_vt: flop pass $pass, $swapped_in_pass flops swapped"
+        if {$swapped_in_pass == 0} break
     }
 
     # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
