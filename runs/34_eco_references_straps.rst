@@ -83,3 +83,23 @@ Sign-off's timing checks alone (``--only timing``, build/signoff/r34_top_timing,
 Own checks on the result: scan shift 9 of 9 chains (46,780 scan flops and 8 head registers); floorplan passes; Vt share 6.9% SLVT; the bump source points (make top-bumps) are unchanged.
 
 Picture of the routed top: ``runs/img/qsc_top_route_34.png``.
+
+Whole sign-off
+--------------
+
+- Slice (build/signoff/qsc_slice, -j 12, after row qsc_slice:ir was removed): SIGNOFF PASS, 29 passed. Setup +5.2 ps at SS (g_slot[8].slot_entry_q[50] to replay_entry[1]), hold +0.24 ps at FF on a shift path (u_input.entry_q[663] to write_ptr_q[2]/SI), IR 0.378% VDD and 0.377% VSS, power 67.8 mW, DRC, LVS, bench 15 of 15, gatesim 24 of 24, mutants 96.7% and 95%, record pass.
+- Top (build/signoff/qsc_top, -j 12, with DRC, after the slice's pass): SIGNOFF FAIL on record alone; every other check passes, levels and DRC included:
+
+::
+
+   FAIL  record       19 of 23 items passed
+           fail cell_area_um2: 6776.3, recorded as 5904.9 (within 118)
+           fail synth_cells: 25645, recorded as 25041 (within 501)
+           fail timed_endpoints: 33966, recorded as 31362 (within 627)
+           fail wire_length_um: 5.8139e+05, recorded as 4.9895e+05 (within 9.98e+03)
+
+  runs/signoff.csv still holds run 28's figures; renewing it needs a run with --record (SIGNOFF_RECORD=1), row qsc_top:record.
+- Flat timing (make flat-timing on these sign-off results): func SS setup -9.4 ps, func FF and shift FF hold -0.3 ps, shift SS passes; not met (row flat_timing). The endpoints were not read in this session.
+- Scan enable budget: passes (7,732 endpoints, worst slack 8,357.5 ps at the 10 ns shift period).
+
+These runs used the build folder's results step by step (the steps of tests/signoff.sh, one by one), not ``make signoff`` from a clean checkout.

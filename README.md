@@ -2,18 +2,13 @@
 
 Hardwood-QSC is the queue-state cache of a switch traffic manager. It holds the 64-bit state words (head, tail, packet and byte counts, parity) of the 16K most active of 128K egress queues, takes read, enqueue and dequeue updates on four valid/ready ports at up to four a cycle, and fills and writes back lines over a 96-bit credit link to the queue-state memory controller. It is built in ASAP7 at 1.0 GHz as one top level, `qsc_top`, with eight copies of one hardened slice, `qsc_slice`, and 80 `fakeram_256x64` macros.
 
-<img src="runs/img/qsc_top_route_33.png" width="240" alt="routed qsc_top, run 33"> <img src="runs/img/qsc_slice_route_33.png" width="120" alt="routed qsc_slice, run 33">
+<img src="runs/img/qsc_top_route_34.png" width="240" alt="routed qsc_top, run 34"> <img src="runs/img/qsc_slice_route_34.png" width="120" alt="routed qsc_slice, run 34">
 
-The top after its ECO and threshold round and the slice after its ECO, both of run 33.
+The top after its ECO and threshold round and the slice after its ECO and threshold round, both of run 34.
 
 ## Status
 
-Release 1.0 is not made yet, and no commit since run 28 signs both levels off. Run 33 rebuilt both levels from an empty build folder (the flow at commits f4e8acb and d017b8c, the slice's threshold round at a7c6cc3, the bench at 52b66a3). It mends three of run 32's failures: the top meets setup everywhere, scan_out included, since the port buffers now stand beside their pins; the slice clock trunk passes its slew with a buffer every 50 um; and the bench's DR-04 check judges each slice by the messages it owes the link at release, so gatesim passes 24 of 24 runs at both levels. Run 33 is not a release either:
-
-- the slice fails its IR check (0.415% on VDD and 0.401% on VSS against 0.4%), at single BUFx24 buffers of the register tree between the M5 straps;
-- the top's sign-off (every check but DRC) fails hold on input ports (-16.3 ps at FF on mem_rsp_data into the link unit, 91 endpoints, and a few ps at SS and TT), which the port buffer move exposed, and the port skew of scan_head_q[5] (54.8 ps against 50). Its levels check fails because the slice did not pass a whole run.
-
-Each item is in `signoff/pending` with its cause and next step, and runs/33_port_buffers_rail_spread.rst gives the figures. Run 31's top (commit 7bfb40d) was the last whole sign-off with DRC; run 28's top (commit b6227ca) said SIGNOFF PASS but failed flat timing. Flat timing was not run on run 33's result.
+Release 1.0 is not made yet. Run 34 (ECOs of both levels on run 33's routed databases; flow at commits bb66f25 to ded68f7 and 1beae72, pending list at 047eb6d's successors) gives SIGNOFF PASS for the slice (setup +5.2 ps, hold +0.24 ps, IR 0.378% / 0.377%) and, for the top, every check but record (setup +7.7 ps, hold +5.6 ps at FF, port skew 41.7 ps, DRC and LVS pass, levels pass). The top's record check fails because runs/signoff.csv still holds run 28's figures (row `qsc_top:record`). Flat timing fails by -9.4 ps of setup at SS and -0.3 ps of hold at FF (row `flat_timing`). These sign-off runs took the build folder's results step by step, not `make signoff` from a clean checkout. runs/34_eco_references_straps.rst gives the figures; the table below still gives run 33's where run 34 did not measure anew.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
