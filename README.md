@@ -14,16 +14,16 @@ Release 1.0 is not made yet. Run 34 (ECOs of both levels on run 33's routed data
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805; 31, 7bfb40d |
 | hit latency at most 12 cycles | 10 cycles | 21; 31 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +2.0 ps (sign-off, extracted) | 33, a7c6cc3 |
-| clk_core 1.0 GHz at SS with OCV, top | setup +4.5 ps, scan_out included (sign-off, extracted) | 33, d017b8c |
-| hold at SS and FF | slice +3.3 ps (sign-off); top -16.3 ps at FF on input ports (91 endpoints, and -0.6 ps at SS), not met | 33 |
-| flat timing across both levels, both modes, both corners | not run on run 33; run 32: func SS setup -95.4 ps (scan_out[7]), func FF hold -2.5 ps into u_slice_0, shift FF hold -1.9 ps: not met | 32 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup +5.2 ps (sign-off, extracted) | 34, ded68f7 |
+| clk_core 1.0 GHz at SS with OCV, top | setup +7.7 ps, scan_out included (sign-off, extracted) | 34, 1beae72 |
+| hold at SS and FF | slice +0.24 ps at FF, top +5.6 ps at FF (sign-off) | 34 |
+| flat timing across both levels, both modes, both corners | func SS setup -9.4 ps, func and shift FF hold -0.3 ps, shift SS passes: not met | 34 |
 | SLVT at most 25% of cells | slice 7.9%, top 6.9% of the results' standard cells | 33 |
 | slice at 56% utilization, rectangular | 60.1% at the end (run 31: 55.3% after placement, 59.7% at the end); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 33 |
 | slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 33; 28 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.5% with the slices; 47,808 standard cells (run 32: 44,065; run 31: 43,413, 10,322 of them hold buffers and 2,123 scan-input buffers) | 33; 31 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.415% on VDD and 0.401% on VSS at 67.8 mW: not met (run 32: 0.407% and 0.447%); top 1.219% at 560.4 mW, 80 bumps; 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 33 |
-| routing, DRC, LVS | slice: 0 router violations, DRC and LVS pass (run 33); top: 0 router violations and LVS pass (run 33), DRC not run on runs 32 and 33 (passed on run 31's result in 56 minutes) | 33; 31 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.378% on VDD and 0.377% on VSS at 67.8 mW (sign-off passes); top passes its ir check in run 34 (run 33: 1.219% at 560.4 mW, 80 bumps); 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 34 |
+| routing, DRC, LVS | 0 router violations, DRC and LVS pass at both levels | 34 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
 | mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90), slice survivors 11 and 105, with the DR-04 share check (at least 85% and 70%) | 33, 52b66a3 |
 | scan shift through every chain | slice 2 of 2 chains, top 9 of 9 chains (46,780 scan flops and 8 head registers), on run 33's final netlists | 33 |
