@@ -113,7 +113,8 @@ Power
 Known weaknesses
 ----------------
 
-- The top is not signed off. Run 33 meets setup at the slow corner, scan_out included (+4.5 ps), and mends the slice clock trunk's slew and the pick leaf's clock slew, but misses hold on input ports at the fast corner (-16.3 ps on mem_rsp_data into the link unit), scan_head_q[5]'s port skew is 54.8 ps against 50, and the slice misses its IR limit (0.415% against 0.4%); runs/33_port_buffers_rail_spread.rst and signoff/pending give the causes.
+- Hardwood-QSC is not signed off as a whole. In run 34 the slice says SIGNOFF PASS (setup +5.2 ps, hold +0.24 ps at FF, IR 0.378% / 0.377% against 0.4%), and the top passes every sign-off check but its record check, whose reference figures are run 28's. Flat timing across both levels (``make flat-timing``) fails by -9.4 ps of setup at SS in func mode and -0.3 ps of hold at FF in both modes, on paths not yet located; runs/34_eco_references_straps.rst and signoff/pending give the figures.
+- The slice's hold margin at FF is 0.24 ps on a scan path (u_input.entry_q[663] to write_ptr_q[2]/SI), and hold inside a block can read a few ps worse in flat timing than in the block's own sign-off.
 - About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).
 - The macros have a typical-only timing and power view. Their timing carries a wider derate (0.90 / 1.10) in both levels' SDCs, and every power and IR figure that includes them is an estimate.
 - The hierarchical reading puts a slice's clock about 5 ps later than flat timing, because the top's timing lumps the slice's 16 fF clock pin. Flat timing (``make flat-timing``) reads both levels together and is the reference for paths that cross a slice edge.

@@ -31,7 +31,7 @@ Release 1.0 is not made yet. Run 34 (ECOs of both levels on run 33's routed data
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open (`signoff/pending`): hold on the top's input ports and the port skew of scan_head_q[5] (`qsc_top:slack`, `qsc_top:clocks`); the slice's IR drop (`qsc_slice:ir`); flat timing, not run on run 33 (`flat_timing`); the top's DRC on run 33's result; the slice's utilisation on its final layout (60.1% against 56 +- 3%); the hold-buffer share (runs/29_hold_buffers.rst) and the top tree's hold repair that still stops at its buffer limit; the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement.
+Open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS, -0.3 ps hold at FF in run 34); the top's record check, whose reference figures in runs/signoff.csv are run 28's (`qsc_top:record`); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top tree's hold repair that still stops at its buffer limit (`top_scan_hold`); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
 
 ## RTL freeze
 
@@ -73,7 +73,7 @@ The test command, which `.ci/run` calls:
 
     make test
 
-It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level. CI passed on the ninth session's landing in 34 minutes, with the steps one after the other, and with the steps side by side (commit 2541919 on) on the tenth session's landing (commit 7557c2b) in 785 s, as the issue tracker reports for its CI run of `.ci/run`.
+It runs nine steps, the independent ones side by side: `signoff run --only lock,design,bench,mutants,coverage` on each level, the four-state run, the slice through global placement with the floorplan, flow and Vt checks, the slice's abstract and the top's synthesis, and `signoff run --early` on each level. CI passed on the ninth session's landing in 34 minutes, with the steps one after the other; with the steps side by side (commit 2541919 on) it passed in 785 s on the tenth session's landing (commit 7557c2b) and in 871 s on the landing at commit 4088aa0, as the issue tracker reports for its CI run of `.ci/run`.
 
 ## Layout
 
