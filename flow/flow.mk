@@ -96,13 +96,15 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(call eco_input,
 	$(SLICE_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 # Threshold round on the ECO's routed layout, as the variant eco_vt: setup timed on the ECO's own
-# extracted wires and mended by threshold swaps alone, which change no wire.
+# extracted wires and mended by threshold swaps alone, which change no wire; then hold raised towards
+# 5 ps by slower flavours where setup allows (flow/hold_vt.tcl).
 SLICE_VT_RESULTS = $(SLICE_WORK)/results/asap7/qsc_slice/eco_vt
 SLICE_VT_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_REPO)/flow/qsc_slice/config.mk WORK_HOME=$(SLICE_WORK) FLOW_VARIANT=eco_vt
 slice-eco-vt: slice-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLICE_VT_RESULTS)/6_final.gds
 
-$(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(call eco_input,flow/slice_eco_vt.tcl)
+$(SLICE_VT_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/6_final.gds $(call eco_input,flow/slice_eco_vt.tcl) \
+    $(call eco_input,flow/hold_vt.tcl)
 	mkdir -p $(SLICE_VT_RESULTS)
 	for ext in odb sdc spef; do cp $(SLICE_ECO_RESULTS)/6_final.$$ext $(SLICE_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SLICE_VT_RESULTS)/5_route.sdc
@@ -219,14 +221,16 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 # Threshold round and grid on the ECO's routed layout, as the variant eco_vt (flow/top_eco_vt.tcl):
-# setup and slew by threshold swaps alone, and the M8 and M9 grid drawn again with an M7 strap of each
+# setup and slew by threshold swaps alone, hold raised towards 8 ps by slower flavours where setup
+# allows (flow/hold_vt.tcl), and the M8 and M9 grid drawn again with an M7 strap of each
 # net over each slice's centre (flow/top_grid.tcl); no signal wire changes.
 TOP_VT_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco_vt
 TOP_VT_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco_vt SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
 top-eco-vt: top-eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_VT_RESULTS)/6_final.gds
 
-$(TOP_VT_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_vt.tcl) $(call eco_input,flow/top_grid.tcl)
+$(TOP_VT_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(call eco_input,flow/top_eco_vt.tcl) $(call eco_input,flow/top_grid.tcl) \
+    $(call eco_input,flow/hold_vt.tcl)
 	mkdir -p $(TOP_VT_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_ECO_RESULTS)/6_final.$$ext $(TOP_VT_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VT_RESULTS)/5_route.sdc

@@ -9,6 +9,7 @@
 # "apply" loads the layout afresh, makes those swaps and nothing else, and writes 6_1_fill. The
 # resizer's own swaps took the wires of the swapped cells' nets (8 nets open in sign-off's LVS), so
 # its session is not the one that is kept.
+source [file join [file dirname [file normalize [info script]]] hold_vt.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -135,6 +136,12 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
         puts "slice_eco_vt: flop pass $pass, $swapped_in_pass flops swapped"
         if {$swapped_in_pass == 0} break
     }
+
+    # Hold margin by threshold swaps (flow/hold_vt.tcl), after the setup swaps: a floor of 5 ps, as the
+    # ECO's hold repair and the flop passes keep, with setup held at 6 ps where a cell is slowed. Run 34's
+    # slice read +0.24 ps at FF in sign-off (u_input.entry_q[663] to write_ptr_q[2]/SI) and flat timing
+    # of both levels -0.3 ps.
+    hold_by_threshold slice_eco_vt 5.0 6.0
 
     # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
     # size a cell in this session (run 33: place7691 from BUFx10 to BUFx12f); such a change is left

@@ -13,6 +13,7 @@
 # and writes 6_1_fill. The resizer's own swaps took the wires of the swapped cells' nets in the slice's
 # round (8 nets open in sign-off's LVS), so its session is not the one that is kept.
 set grid_script [file join [file dirname [file normalize [info script]]] top_grid.tcl]
+source [file join [file dirname [file normalize [info script]]] hold_vt.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 set_propagated_clock [all_clocks]
@@ -71,6 +72,12 @@ if {$::env(ECO_VT_STEP) eq "choose"} {
         }
     }
     close $channel
+
+    # Hold margin by threshold swaps (flow/hold_vt.tcl), after the setup swaps: a floor of 8 ps, with
+    # setup held at 6 ps where a cell is slowed. On paths into and out of the slices the top's reading
+    # of hold, through the slices' views, was up to 7.3 ps better at FF than flat timing's (run 31), and
+    # run 34's flat timing failed hold by -0.3 ps at FF where the top's sign-off read +5.6 ps.
+    hold_by_threshold top_eco_vt 8.0 6.0
 
     # Only threshold swaps are kept: the same cell up to the suffix _L, _R or _SL. The resizer may also
     # size a cell in this session (run 32: output526 from BUFx8 to BUFx12f on scan_out[7]'s long wire);
