@@ -8,25 +8,25 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. Run 34 (ECOs of both levels on run 33's routed databases; flow at commits bb66f25 to ded68f7 and 1beae72, pending list at 047eb6d's successors) gives SIGNOFF PASS for the slice (setup +5.2 ps, hold +0.24 ps, IR 0.378% / 0.377%) and, for the top, every check but record (setup +7.7 ps, hold +5.6 ps at FF, port skew 41.7 ps, DRC and LVS pass, levels pass). The top's record check fails because runs/signoff.csv still holds run 28's figures (row `qsc_top:record`). Flat timing fails by -9.4 ps of setup at SS and -0.3 ps of hold at FF (row `flat_timing`). These sign-off runs took the build folder's results step by step, not `make signoff` from a clean checkout. runs/34_eco_references_straps.rst gives the figures; the table below still gives run 33's where run 34 did not measure anew.
+Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an empty build folder on a new machine with make's targets, the levels side by side, and adds a hold margin by threshold swaps to both threshold rounds. The slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF against run 34's +0.24, IR 0.378%), run with `--record`, which renewed its rows in runs/signoff.csv. The top's base flow and ECO repeat runs 33 and 34; its threshold round, whole sign-off and flat timing were still running when this status was written, so the top's figures below are run 34's (every sign-off check passed but record, whose figures are run 28's, row `qsc_top:record`; flat timing failed by -9.4 ps of setup at SS and -0.3 ps of hold at FF, row `flat_timing`). runs/35_clean_rebuild.rst and runs/34_eco_references_straps.rst give the figures; the table names the run of each.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805; 31, 7bfb40d |
 | hit latency at most 12 cycles | 10 cycles | 21; 31 |
-| clk_core 1.0 GHz at SS with OCV, slice | setup +5.2 ps (sign-off, extracted) | 34, ded68f7 |
+| clk_core 1.0 GHz at SS with OCV, slice | setup +5.2 ps (sign-off, extracted) | 35, 030b75f |
 | clk_core 1.0 GHz at SS with OCV, top | setup +7.7 ps, scan_out included (sign-off, extracted) | 34, 1beae72 |
-| hold at SS and FF | slice +0.24 ps at FF, top +5.6 ps at FF (sign-off) | 34 |
+| hold at SS and FF | slice +5.3 ps at FF (run 35, 030b75f), top +5.6 ps at FF (run 34) (sign-off) | 35; 34 |
 | flat timing across both levels, both modes, both corners | func SS setup -9.4 ps, func and shift FF hold -0.3 ps, shift SS passes: not met | 34 |
-| SLVT at most 25% of cells | slice 7.9%, top 6.9% of the results' standard cells | 33 |
-| slice at 56% utilization, rectangular | 60.1% at the end (run 31: 55.3% after placement, 59.7% at the end); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 33 |
-| slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 33; 28 |
+| SLVT at most 25% of cells | slice 8.1% of 33,530 (run 35), top 6.9% of 48,005 (run 34) of the results' standard cells | 35; 34 |
+| slice at 56% utilization, rectangular | 55.4% after placement and 60.1% at the end (scripts/layout_figures.py, run 35); core 89.856 x 216.0 um (19,408.9 um2), die 94.176 x 220.32 um (20,748.9 um2, goal 20,800) | 35 |
+| slice cells about 26,000 | 33,530 standard cells from 22,864 synthesized (run 28: 32,630, 6,073 of them hold buffers and 1,754 scan-input buffers, runs/29_hold_buffers.rst) | 35; 28 |
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.5% with the slices; 47,808 standard cells (run 32: 44,065; run 31: 43,413, 10,322 of them hold buffers and 2,123 scan-input buffers) | 33; 31 |
-| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.378% on VDD and 0.377% on VSS at 67.8 mW (sign-off passes); top passes its ir check in run 34 (run 33: 1.219% at 560.4 mW, 80 bumps); 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 34 |
+| IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.378% at 67.8 mW (sign-off passes, runs 34 and 35); top passes its ir check in run 34 (run 33: 1.219% at 560.4 mW, 80 bumps); 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 34 |
 | routing, DRC, LVS | 0 router violations, DRC and LVS pass at both levels | 34 |
 | line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
 | mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90), slice survivors 11 and 105, with the DR-04 share check (at least 85% and 70%) | 33, 52b66a3 |
-| scan shift through every chain | slice 2 of 2 chains, top 9 of 9 chains (46,780 scan flops and 8 head registers), on run 33's final netlists | 33 |
+| scan shift through every chain | slice 2 of 2 chains (4,896 scan flops) on run 35's final netlist; top 9 of 9 chains (46,780 scan flops and 8 head registers) on run 34's | 35; 34 |
 | BIST on final netlists | test=bist, with a fault in one macro, passes on both levels' synthesized and final netlists in run 33's gatesim (24 of 24 runs at each level, test=credits included) | 33 |
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
