@@ -34,3 +34,23 @@ Top
 
 - Base flow (``make top-final``, 14 threads, beside the slice's ECO chain and sign-off): synthesis 25,653 cells in the flow's count; final report -37.81 ps, TNS -94.26 ps; detailed routing 16,632, 2,627, 1,986, ... 5, 0 violations, as in run 33. It took 2 h 30 min from synthesis to the base GDS on this machine (8,929 s in the flow's stage total).
 - ECO (``make top-eco``): 9 port registers moved to a nearer leaf and middle_data[36] to an earlier one for scan_out[0]; 2,584 cells new, resized or moved, as in run 34.
+- Threshold round (``make top-eco-vt``): 22 endpoints under 8 ps of hold, 24 cells slowed, none left under 8 ps in that session. The apply session read setup +6.2 ps (run 34: +7.75) and hold +8.1 ps. The layout's picture is that of run 34 (``runs/img/qsc_top_route_34.png``, the same image byte for byte); ``make top-bumps`` left signoff/qsc_top_bumps.toml unchanged.
+- Sign-off (``signoff run signoff/qsc_top.toml -j 12 --record``, build/signoff/qsc_top), after the slice's pass: every check up to sdc passed when this record was written (lock, size, placement, structure, crossings, design, grid, equiv, parasitics, electrical, slack, corners, lvs, macros, exceptions, constrained, clocks, sdc); routing, bench, gatesim, mutants, power, ir, levels and drc were still running. Setup +7.7 ps at SS (u_return_path.g_slice[2].u_queue.read_pointer[2] to slice_credit[3]), hold +5.6 ps at FF (upd3_rsp_ready to u_return_path.g_port[3].u_output.skid_valid), the same as run 34: the hold step did not reach the input-port endpoint that sign-off reads worst, which the threshold round read at 8 ps or more against its own port budget reference.
+
+Flat timing
+-----------
+
+Run by hand with scripts/flat_timing.tcl on the slice's sign-off netlist and parasitics and the top's netlist and parasitics from its threshold round (the flow's extraction, not sign-off's), so that the endpoints could be read before the top's sign-off ended (reports in build/flat_flow/)::
+
+   flat_timing func slow:  setup WNS -9.4 ps TNS -9.4 ps, hold WNS +1.4 ps
+   flat_timing func fast:  setup WNS +159.4 ps, hold WNS -0.3 ps TNS -0.3 ps
+   flat_timing shift slow: setup WNS +699.3 ps, hold WNS +1.4 ps
+   flat_timing shift fast: setup WNS +792.4 ps, hold WNS -0.3 ps TNS -0.3 ps
+
+The figures are run 34's. The endpoints, read for the first time:
+
+- Setup, scan_out[0] at SS: launched by u_return_path.g_slice[4].middle_data[36] (clock at 695.3 ps), 501 ps of wire buffers (all SLVT) to the port, required at 1,187.4 ps. The port budget counts from the register that ``at_mean_arrival`` picks. In the flat netlist it is u_slice_5/u_writeback.entry_q[1131] (667.4 ps), on another branch of the trunk from the port on, so the path earns no reconvergence credit; in the top's sign-off it is u_return_path.g_slice[4].u_queue.g_entry[2].data[29], a top register, and the path reads above the top's worst of +7.7 ps.
+- Hold, FF: u_slice_7/u_pipeline.rsp_data[16] through the slice's output274 and the top's hold9548 (BUFx2, already RVT) into u_return_path.g_slice[7].middle_data[16], -0.3 ps; u_slice_2's alike, -0.1 ps. The top's threshold round, through the slice's view, read these at 8 ps or more, so the view's early clock-to-output of rsp_data[16] is about 8 ps later than the flat path, as run 31 found for paths out of the slices.
+- Inside the slices nothing fails: the slice's own hold of +5.3 ps leaves margin for the flat reading.
+
+Not done in this run: a fix of either endpoint (each needs the top's ECO again: a hold margin on the endpoints that slice outputs feed, and a faster scan_out[0] path or launch flop); the flat timing of ``make flat-timing`` on the top's sign-off parasitics, which the chain runs after the top's sign-off.

@@ -425,13 +425,13 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 35 clean rebuild on a new machine; hold margin by threshold swaps in both threshold rounds
      - 030b75f
      - slice and top from synthesis
-     - slice: whole sign-off with --record (SIGNOFF PASS); top: in progress (see the record)
-     - slice +5.2 (sign-off)
+     - slice: whole sign-off with --record (SIGNOFF PASS); top: ECO, threshold round, sign-off through sdc passing (rest running); flat timing fails, endpoints read
+     - slice +5.2; top +7.7 (sign-off); flat -9.4 at SS (scan_out[0])
      - 0
-     - slice +5.3 at FF (sign-off)
+     - slice +5.3 at FF; top +5.6 (sign-off); flat -0.3 at FF (slice rsp_data[16] into the top)
      - none
-     - slice: 0 router violations, DRC and LVS pass
-     - slice 33,530
+     - slice: 0 router violations, DRC and LVS pass; top LVS passes
+     - slice 33,530; top 48,005 (SLVT 6.9%)
      - slice 60.1% of the core (55.4% after placement)
 
 Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_, `33_port_buffers_rail_spread.rst`_, `34_eco_references_straps.rst`_, `35_clean_rebuild.rst`_.
