@@ -113,8 +113,7 @@ Power
 Known weaknesses
 ----------------
 
-- Hardwood-QSC is not signed off as a whole. In run 34 the slice says SIGNOFF PASS (setup +5.2 ps, hold +0.24 ps at FF, IR 0.378% / 0.377% against 0.4%), and the top passes every sign-off check but its record check, whose reference figures are run 28's. Flat timing across both levels (``make flat-timing``) fails by -9.4 ps of setup at SS in func mode and -0.3 ps of hold at FF in both modes, on paths not yet located; runs/34_eco_references_straps.rst and signoff/pending give the figures.
-- The slice's hold margin at FF is 0.24 ps on a scan path (u_input.entry_q[663] to write_ptr_q[2]/SI), and hold inside a block can read a few ps worse in flat timing than in the block's own sign-off.
+- Hardwood-QSC is not signed off as a whole. In run 35 the slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF, IR 0.378% against 0.4%), and the top passes its timing, LVS and clock checks (setup +7.7 ps, hold +5.6 ps at FF). Flat timing across both levels (``make flat-timing``) fails by -9.4 ps of setup at SS on scan_out[0] and -0.3 ps of hold at FF from u_slice_7's and u_slice_2's rsp_data[16] into the top. The first comes from the port budget's reference register, which is a slice register in the flat netlist and a top register in the top's own timing; the second from the slice's view, whose early clock-to-output on that pin is about 8 ps later than the flat path. runs/35_clean_rebuild.rst and signoff/pending give the figures.
 - About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).
 - The macros have a typical-only timing and power view. Their timing carries a wider derate (0.90 / 1.10) in both levels' SDCs, and every power and IR figure that includes them is an estimate.
 - The hierarchical reading puts a slice's clock about 5 ps later than flat timing, because the top's timing lumps the slice's 16 fF clock pin. Flat timing (``make flat-timing``) reads both levels together and is the reference for paths that cross a slice edge.
