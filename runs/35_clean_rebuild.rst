@@ -54,3 +54,8 @@ The figures are run 34's. The endpoints, read for the first time:
 - Inside the slices nothing fails: the slice's own hold of +5.3 ps leaves margin for the flat reading.
 
 Not done in this run: a fix of either endpoint (each needs the top's ECO again: a hold margin on the endpoints that slice outputs feed, and a faster scan_out[0] path or launch flop); the flat timing of ``make flat-timing`` on the top's sign-off parasitics, which the chain runs after the top's sign-off.
+
+Top sign-off, whole run
+-----------------------
+
+The top's whole run (``--record``, with DRC, after the slice's pass) ended with ``SIGNOFF FAIL qsc_top: 30 passed; failed: record``: every check passed, DRC, levels, IR, power, gatesim (24 of 24), bench (16 of 16), mutants and routing included, and record failed only on its pending row, since the run renewed the top's rows in runs/signoff.csv and nothing fails under ``qsc_top:record`` any more. The row is removed; the top has not yet been run again without it. Own checks on the top's result: scan shift 9 of 9 chains (46,780 scan flops, 8 head registers), floorplan passes, Vt share 6.9% SLVT of 48,005 cells.

@@ -425,7 +425,7 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 35 clean rebuild on a new machine; hold margin by threshold swaps in both threshold rounds
      - 030b75f
      - slice and top from synthesis
-     - slice: whole sign-off with --record (SIGNOFF PASS); top: ECO, threshold round, sign-off through sdc passing (rest running); flat timing fails, endpoints read
+     - slice: whole sign-off with --record (SIGNOFF PASS); top: whole sign-off with --record and DRC, every check passes but record on its stale pending row (removed); flat timing fails, endpoints read
      - slice +5.2; top +7.7 (sign-off); flat -9.4 at SS (scan_out[0])
      - 0
      - slice +5.3 at FF; top +5.6 (sign-off); flat -0.3 at FF (slice rsp_data[16] into the top)

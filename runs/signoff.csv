@@ -23,20 +23,20 @@ qsc_top,bench_epoch_hit_latency_max_cycles,10
 qsc_top,bench_epoch_hit_updates_per_cycle,4
 qsc_top,bench_hit_latency_max_cycles,10
 qsc_top,bench_hit_updates_per_cycle,4
-qsc_top,bench_workload_from_ns,1174
-qsc_top,bench_workload_link_messages_per_cycle,0.911
-qsc_top,bench_workload_to_ns,3274
-qsc_top,bench_workload_updates_per_cycle,3.341
-qsc_top,cell_area_um2,5904.94
+qsc_top,bench_workload_from_ns,1176
+qsc_top,bench_workload_link_messages_per_cycle,0.903
+qsc_top,bench_workload_to_ns,3276
+qsc_top,bench_workload_updates_per_cycle,3.363
+qsc_top,cell_area_um2,6776.33
 qsc_top,core_area_um2,202629
 qsc_top,die_area_um2,206559
 qsc_top,excepted_endpoints,8
 qsc_top,exceptions,4
-qsc_top,hold_slack_ns,0.001657
+qsc_top,hold_slack_ns,0.005632
 qsc_top,max_delays_ns,1
 qsc_top,period_ns,1
-qsc_top,power_mw,555.741
-qsc_top,setup_slack_ns,0.010744
-qsc_top,synth_cells,25041
-qsc_top,timed_endpoints,31362
-qsc_top,wire_length_um,498946
+qsc_top,power_mw,560.462
+qsc_top,setup_slack_ns,0.007745
+qsc_top,synth_cells,25645
+qsc_top,timed_endpoints,33966
+qsc_top,wire_length_um,581390

@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an empty build folder on a new machine with make's targets, the levels side by side, and adds a hold margin by threshold swaps to both threshold rounds. The slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF against run 34's +0.24, IR 0.378%), run with `--record`, which renewed its rows in runs/signoff.csv. The top's base flow and ECO repeat runs 33 and 34 (48,005 cells, SLVT 6.9%); its sign-off passed every check through sdc (setup +7.7 ps, hold +5.6 ps at FF, LVS, clocks) with routing, bench, gatesim, mutants, power, IR, levels and DRC still running when this status was written, so the top's remaining rows are run 34's. Flat timing still fails (row `flat_timing`): -9.4 ps of setup at SS on scan_out[0], whose port budget counts from a slice register in the flat netlist and from a top register in the top's sign-off, and -0.3 ps of hold at FF on two slice outputs (rsp_data[16]) into the top, which the slice's view reads about 8 ps later than the flat path. runs/35_clean_rebuild.rst gives the figures and the endpoints; the table names the run of each figure.
+Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an empty build folder on a new machine with make's targets, the levels side by side, and adds a hold margin by threshold swaps to both threshold rounds. The slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF against run 34's +0.24, IR 0.378%), run with `--record`, which renewed its rows in runs/signoff.csv. The top's base flow and ECO repeat runs 33 and 34 (48,005 cells, SLVT 6.9%); its whole sign-off with `--record` passed every check, DRC, LVS, levels and IR included (setup +7.7 ps, hold +5.6 ps at FF), and failed only record on its pending row `qsc_top:record`, which that run's renewed figures made stale; the row is removed, and the top has not been run again without it. Flat timing still fails (row `flat_timing`): -9.4 ps of setup at SS on scan_out[0], whose port budget counts from a slice register in the flat netlist and from a top register in the top's sign-off, and -0.3 ps of hold at FF on two slice outputs (rsp_data[16]) into the top, which the slice's view reads about 8 ps later than the flat path. runs/35_clean_rebuild.rst gives the figures and the endpoints; the table names the run of each figure.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -31,7 +31,7 @@ Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the top's record check, whose reference figures in runs/signoff.csv are run 28's (`qsc_top:record`); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top tree's hold repair that still stops at its buffer limit (`top_scan_hold`); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
+Open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top tree's hold repair that still stops at its buffer limit (`top_scan_hold`); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
 
 ## RTL freeze
 
