@@ -59,3 +59,5 @@ Top sign-off, whole run
 -----------------------
 
 The top's whole run (``--record``, with DRC, after the slice's pass) ended with ``SIGNOFF FAIL qsc_top: 30 passed; failed: record``: every check passed, DRC, levels, IR, power, gatesim (24 of 24), bench (16 of 16), mutants and routing included, and record failed only on its pending row, since the run renewed the top's rows in runs/signoff.csv and nothing fails under ``qsc_top:record`` any more. The row is removed; the top has not yet been run again without it. Own checks on the top's result: scan shift 9 of 9 chains (46,780 scan flops, 8 head registers), floorplan passes, Vt share 6.9% SLVT of 48,005 cells.
+
+``make flat-timing`` on both levels' sign-off netlists and parasitics (build/flat_timing/) read the same four figures as the run by hand above: func SS setup -9.4 ps, FF hold -0.3 ps in both modes, func and shift SS hold +1.4 ps, shift SS setup +699.3 ps.
