@@ -3,6 +3,7 @@ module qsc_axi_regs (
   input  logic             clk,
   input  logic             cfg_rst_n,         // configuration registers
   input  logic             axi_rst_n,         // handshakes, low while either reset acts
+  input  logic             core_rst_n,        // synchronized core reset, from clk_core
   input  logic             cfg_awvalid,
   output logic             cfg_awready,
   input  logic [11:0]      cfg_awaddr,
@@ -58,9 +59,18 @@ module qsc_axi_regs (
   logic        rvalid_next;
   logic [19:0] epoch_merged;
   logic [31:0] read_data;
+  logic        resets_off;
 
   assign cfg_bresp = 2'b00;
   assign cfg_rresp = 2'b00;
+
+  // PORT CLOSING
+  // The readies are cleared by the synchronized resets themselves, one clk_cfg edge before axi_rst_n
+  // acts: at the clk_cfg edge after cfg_rst_n falls, the edge at which the configuration registers
+  // take their reset, and at the first clk_cfg edge after core_rst_n falls, no later than the
+  // clk_core edge at which the logic behind the port takes its reset (ctl_rst_n). Reopening waits
+  // for axi_rst_n as before. core_rst_n crosses from clk_core over one clk_core period.
+  assign resets_off = cfg_rst_n && core_rst_n;
 
   // WRITE HANDSHAKE
   // Address and data may arrive in either order; the write happens the cycle after both are held.
@@ -80,8 +90,8 @@ module qsc_axi_regs (
       address_held <= address_held_next;
       data_held <= data_held_next;
       cfg_bvalid <= bvalid_next;
-      cfg_awready <= !address_held_next && !bvalid_next;
-      cfg_wready <= !data_held_next && !bvalid_next;
+      cfg_awready <= !address_held_next && !bvalid_next && resets_off;
+      cfg_wready <= !data_held_next && !bvalid_next && resets_off;
     end
   end
 
@@ -151,7 +161,7 @@ module qsc_axi_regs (
       cfg_arready <= 1'b0;
     end else begin
       cfg_rvalid <= rvalid_next;
-      cfg_arready <= !rvalid_next;
+      cfg_arready <= !rvalid_next && resets_off;
     end
   end
 

@@ -4,8 +4,9 @@ module qsc_reset_sync (
   input  logic       clk_cfg,
   input  logic       rst_core_n,
   input  logic       rst_cfg_n,
-  output logic       core_rst_n,   // top logic on clk_core
+  output logic       core_rst_n,   // top logic on clk_core, update and link ports
   output logic [7:0] slice_rst_n,  // one register for each slice
+  output logic       ctl_rst_n,    // statistics, BIST controller and configuration copy on clk_core
   output logic       cfg_rst_n,    // configuration registers on clk_cfg
   output logic       axi_rst_n     // AXI4-Lite handshakes on clk_cfg
 );
@@ -33,6 +34,16 @@ module qsc_reset_sync (
     always_ff @(posedge clk_core) begin
       slice_rst_n[slice] <= core_rst_n;
     end
+  end
+
+  // CONTROL RESET COPY
+  // The clk_core logic behind the AXI4-Lite port takes its reset one clk_core edge after core_rst_n
+  // falls, as the slices do. The port's readies see core_rst_n itself (qsc_axi_regs), so they are low
+  // at every clk_cfg edge after that logic has taken its reset, with either phase of clk_cfg. The
+  // register shares its input with the slice copies, so the keep attribute stops synthesis merging it.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    ctl_rst_n <= core_rst_n;
   end
 
   // AXI4-LITE HOLD

@@ -59,6 +59,7 @@ module qsc_top (
 
   // RESETS
   logic       core_rst_n;
+  logic       ctl_rst_n;
   logic [7:0] slice_rst_n;
   logic       cfg_rst_n;
   logic       axi_rst_n;
@@ -131,6 +132,7 @@ module qsc_top (
     .rst_cfg_n(rst_cfg_n),
     .core_rst_n(core_rst_n),
     .slice_rst_n(slice_rst_n),
+    .ctl_rst_n(ctl_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .axi_rst_n(axi_rst_n)
   );
@@ -575,7 +577,7 @@ module qsc_top (
   // BIST
   qsc_bist_controller u_bist_controller (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(ctl_rst_n),
     .start(bist_start),
     .slice_init_done(slice_init_done),
     .request_taken(port_req_valid & port_req_ready),
@@ -601,7 +603,7 @@ module qsc_top (
   // STATISTICS
   qsc_statistics u_statistics (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(ctl_rst_n),
     .slice_event(slice_event),
     .link_error(link_error),
     .clear_counters(clear_counters),
@@ -613,7 +615,7 @@ module qsc_top (
   // CONFIGURATION
   qsc_config_core u_config_core (
     .clk(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(ctl_rst_n),
     .epoch_interval_cfg(epoch_interval_cfg),
     .epoch_write_cfg(epoch_write_cfg),
     .bist_start_cfg(bist_start_cfg),
@@ -629,6 +631,7 @@ module qsc_top (
     .clk(clk_cfg),
     .cfg_rst_n(cfg_rst_n),
     .axi_rst_n(axi_rst_n),
+    .core_rst_n(core_rst_n),
     .cfg_awvalid(cfg_awvalid),
     .cfg_awready(cfg_awready),
     .cfg_awaddr(cfg_awaddr),
