@@ -127,7 +127,7 @@ Update request and response
    * - 16:0
      - queue ID of the request
    * - 31:17
-     - returned pointer: the old tail for an enqueue, the old head for a read or dequeue, zero for a reserved opcode
+     - returned pointer: the old tail for an enqueue, the old head for a read or dequeue, zero for a reserved opcode (parity_error or not)
    * - 32
      - was_empty: the packet count was zero before the operation
    * - 33
@@ -139,7 +139,7 @@ Update request and response
    * - 36
      - opcode_error: reserved opcode, nothing was applied
    * - 37
-     - miss: the queue was not cached when the request reached its slice
+     - miss: the request found its queue not cached, or waited behind an open miss entry of its queue
    * - 39:38
      - zero (spare)
 
@@ -201,11 +201,11 @@ Memory link
    * - 95:94
      - type: 1 fill request, 2 write-back (both block to controller), 3 fill (controller to block); 0 is never sent
 
-The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. The block registers its link inputs, so a credit or a fill takes effect one cycle after it arrives. A message that waits for a credit leaves four cycles after the credit arrives: one cycle to register the credit, one to count it, and two for the pick. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits once its tag initialisation has ended (at least 512 cycles after reset) and one more for each fill that it has taken from its fill buffer. It can hold at most 255 message credits: the controller must not grant more than that beyond the messages sent.
+The block sends a message only while it holds a message credit from the controller, and the controller sends a fill only while it holds a fill credit from the block. Each credit is a one-cycle pulse worth one message. The block registers its link inputs, so a credit or a fill takes effect one cycle after it arrives. A message that waits for a credit leaves four cycles after the credit arrives: one cycle to register the credit, one to count it, and two for the pick. Both ends start with no credits after a core reset. Each end sends its first credit pulse no earlier than 16 cycles after its own reset release, so the release skew between the two ends must stay under 16 cycles (see the integration notes). The block grants 8 fill credits once the tag initialisation after a core reset has ended (at least 512 cycles after reset), none after the one that follows BIST, and one more for each fill that it has taken from its fill buffer. It can hold at most 255 message credits: the controller must not grant more than that beyond the messages sent.
 
 The controller must process messages for one queue in link order: a fill request that follows a write-back of the same queue is answered with the written-back word. A fill answers a fill request with the current word of that queue.
 
-A message from the controller whose type is not 3, whose spare bits are not zero, or that fills a queue for which no fill is outstanding, is a link error: it is counted in LINK_ERRORS, sets STATUS.link_error and is otherwise dropped. Its fill credit is still returned.
+A message from the controller whose type is not 3, whose spare bits are not zero, or that fills a queue for which no fill is outstanding, is a link error: it is counted in LINK_ERRORS, sets STATUS.link_error and is otherwise dropped. Its fill credit is still returned. A fill counts as outstanding from the cycle in which the slice queues its fill request, before the request leaves the block. A fill that arrives before its request has left is therefore taken as the queue's fill, and the controller's later fill for that queue counts as a link error.
 
 AXI4-Lite registers
 -------------------
@@ -232,7 +232,7 @@ Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. 
      - [19:0] cycles per rank epoch. A value below 1024 is stored as 1024.
    * - 0x008
      - BIST_CTRL
-     - WO
+     - WO, reads 0
      - 0
      - [0] start: writing 1 requests a BIST run
    * - 0x00C
@@ -244,10 +244,10 @@ Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. 
      - STATUS
      - RO
      - 0
-     - [0] init_done (every slice has cleared its tags), [1] link_error (sticky), [2] traffic_seen (a request was accepted since the last core reset)
+     - [0] init_done (every slice has cleared its tags), [1] link_error (sticky, on clk_core: cleared only by rst_core_n and CLEAR[1], kept across rst_cfg_n), [2] traffic_seen (a request was accepted since the last core reset)
    * - 0x014
      - CLEAR
-     - WO
+     - WO, reads 0
      - 
      - [0] clears every statistics counter, [1] clears STATUS.link_error
    * - 0x100
@@ -312,9 +312,16 @@ Resets
 
 rst_core_n resets all clk_core logic: the slices, the crossbar, the return path, the link unit, the statistics counters, the BIST controller and the clk_core copy of the configuration. Every cached queue word is discarded, dirty ones included, and words that were in the write-back buffers or on the link are lost. While clk_core logic is in reset, and for the tag initialisation that follows (512 cycles), every updN_req_ready is low. No response or link message is sent and no credit is granted during reset. The controller's end of the link must be reset by rst_core_n too.
 
-rst_cfg_n resets the AXI4-Lite block and the configuration registers on clk_cfg. The slices keep running on the clk_core copy of the configuration, so a configuration reset alone changes nothing that an update port or the link sees. After it, EPOCH_INTERVAL reads 4096 while the slices still use the last value written, until the next write. After a core reset alone the opposite holds: the register reads the last value written while the slices use 4096. Either way a write makes the two agree.
+rst_cfg_n resets the AXI4-Lite block and the configuration registers on clk_cfg. The slices keep running on the clk_core copy of the configuration, so a configuration reset alone changes nothing that an update port or the link sees. After it, EPOCH_INTERVAL reads 4096 while the slices still use the last value written, until the next write of EPOCH_INTERVAL. After a core reset alone the opposite holds: the register reads the last value written while the slices use 4096. Either way a write of EPOCH_INTERVAL makes the two agree, and a write of any other register leaves them as they are.
 
-The AXI4-Lite port accepts nothing (awready, wready and arready low) while either reset is asserted, and for the two clk_cfg cycles after both are released. A transaction in progress when a reset is asserted is lost; the master must reset its side too.
+The AXI4-Lite port accepts nothing (awready, wready and arready low) while the logic behind it is in reset, and for the two clk_cfg cycles after both resets are released. Each reset is synchronized by two flip-flops in its own domain. Counted in rising edges of each clock after a reset pin changes (edge 1 is the first edge after the change):
+
+- rst_core_n falls: the synchronized core reset is low after clk_core edge 2. The port ingress, the crossbar, the return path and the link unit take their reset at clk_core edge 3, so every updN_req_ready is low from edge 4. The slices, the statistics counters, the BIST controller and the configuration copy take theirs at clk_core edge 4. The readies are cleared at the first clk_cfg edge after clk_core edge 2 and are low at every clk_cfg edge after clk_core edge 4 (the clk_cfg edge on clk_core edge 5 or 6, by phase).
+- rst_cfg_n falls: the synchronized configuration reset is low after clk_cfg edge 2, the configuration registers take their reset at clk_cfg edge 3, and the readies are low from clk_cfg edge 4.
+- rst_cfg_n rises, rst_core_n high: the readies rise after clk_cfg edge 4, and the first transfer is taken at clk_cfg edge 5.
+- rst_core_n rises, rst_cfg_n high: the readies rise after the second clk_cfg edge after clk_core edge 2, and the first transfer is taken at the clk_cfg edge on clk_core edge 7 or 8, by phase.
+
+A transaction in progress when a reset is asserted is lost; the master must reset its side too.
 
 Where requests meet
 -------------------
