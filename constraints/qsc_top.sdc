@@ -9,13 +9,22 @@ if {$mode ni {func shift}} {
 # CLOCKS
 # Times in ps and loads in fF, the units of the ASAP7 libraries. clk_cfg is clk_core divided by two
 # outside the chip with rising edges aligned, so the two are related and every crossing is timed over
-# one clk_core period in each direction. In shift mode the tester drives both at 10 ns.
+# one clk_core period in each direction, less the phase error below. In shift mode the tester drives both at 10 ns.
 set core_period [dict get {func 1000 shift 10000} $mode]
 set cfg_period [dict get {func 2000 shift 10000} $mode]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg -period $cfg_period [get_ports clk_cfg]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clk_cfg may reach its pin up to 50 ps before or after the clk_core edge that it coincides with
+# (integration notes), which leaves room for a divider on the chip. The crossings carry that phase
+# error in both directions and both modes, as uncertainty between the two clocks on top of each
+# clock's own.
+set cfg_phase_error 50
+foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {30 + $cfg_phase_error}]
+    set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -hold [expr {8 + $cfg_phase_error}]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -6,7 +6,7 @@ These notes are for the chip team that places qsc_top beside the traffic manager
 Clocks
 ------
 
-- clk_core runs at 1.0 GHz. clk_cfg runs at 500 MHz and must be divided from clk_core outside the block so that every rising edge of clk_cfg coincides with a rising edge of clk_core. The block times paths between the two clocks as synchronous paths of one clk_core period, with no synchronizer. A clk_cfg that is not edge-aligned breaks those paths.
+- clk_core runs at 1.0 GHz. clk_cfg runs at 500 MHz and must be divided from clk_core outside the block so that every rising edge of clk_cfg coincides with a rising edge of clk_core. The block times paths between the two clocks as synchronous paths of one clk_core period, with no synchronizer. At the block's pins, each rising edge of clk_cfg may arrive up to 50 ps before or after the clk_core edge that it coincides with; the block's constraints time every crossing with that phase error, in both directions and in both modes. A chip that divides clk_core by a flip-flop must balance the divider and its buffers against clk_core's own path to within 50 ps. A larger phase error breaks those paths.
 - Both clocks enter at the north edge near the centre channel. The clk_core tree is balanced against the slices' insertion delay, so the port registers of the update ports, the link and the AXI4-Lite port meet their budgets as given in the interface note.
 - In scan shift both clocks are driven by the tester at up to 100 MHz.
 
