@@ -62,6 +62,10 @@ figure = "bench_hit_updates_per_cycle"
 min = 4.0
 
 [[goal]]
+figure = "bench_slice_hit_updates_per_cycle"   # each slice one a cycle when its banks alternate, under sustained load
+min = 1.0
+
+[[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 12
 
