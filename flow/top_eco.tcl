@@ -224,6 +224,14 @@ proc output_launch_leaves {block reach_um budget gain} {
     }
     return $moved
 }
+# SCAN OUTPUTS AGAINST THE FLAT REFERENCE
+# Flat timing counts the port budgets from a slice register on another branch of the trunk, so the
+# paths from the chain tails to scan_out earn no reconvergence credit there: on run 35, scan_out[0]
+# read -9.4 ps flat at SS and passed the top's sign-off above +7.7 ps. The ECO times these eight ports
+# against a budget 20 ps tighter, and the SDC's budget is set again after the repair.
+set core_reference [at_mean_arrival clk_core]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_reference -max 470 $scan_outputs
 set moved [concat $moved [output_launch_leaves $block 60 30 10]]
 # The moved registers' clock nets no longer match their extracted parasitics: repair_design stopped
 # on them (EST-0104) until every net was estimated and the extracted parasitics read again.
@@ -242,7 +250,14 @@ repair_design -slew_margin 20 -verbose
 # Setup goes to a 10 ps margin over every failing endpoint: after global routing the gather read
 # -73.8 ps where the repair before its incremental routes had left -3.5 (run 31).
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+# Hold on paths out of the slices is repaired with their views' delays 4% earlier. The views read the
+# slices' early clock-to-output about 8 ps later than flat timing does (rsp_data[16] into
+# u_return_path.g_slice[7].middle_data[16]: -0.3 ps flat at FF, 8 ps or more through the view, run 35).
+set slice_cells [get_lib_cells */qsc_slice]
+set_timing_derate -early -cell_delay [expr {0.96 * 0.95 / 1.05}] $slice_cells
 repair_timing -hold -hold_margin 10 -verbose
+set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] $slice_cells
+set_output_delay {*}$core_reference -max 450 $scan_outputs
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
