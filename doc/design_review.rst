@@ -63,8 +63,8 @@ First review
    * - DR-10
      - serious
      - An IR split of 0.6% and 1.8% is 3.00% at 1.25 times peak, not under 3%.
-     - Slice 0.4%, top 1.9%, bumps modelled as source points under each footprint, top straps sized once by a bare-grid run.
-     - sign-off ir at both levels; bare-grid run in runs/
+     - Slice 0.4%, top 1.9%, bumps modelled as source points under each footprint. The top's M8 and M9 are drawn again on the routed layout, 1.92 um on a 6.0 um pitch a net, after the floorplan's straps failed the top's budget.
+     - sign-off ir at both levels; runs/23_top_eco.rst (floorplan straps, fail) and runs/24_top_grid_signoff.rst (redrawn straps, pass)
    * - DR-11
      - serious
      - Five misses to one set within a memory round trip: all four ways are fill pending and the fifth miss has no victim.

@@ -52,7 +52,7 @@ Each slice answers into its own response queue at the port end of the spine. The
 
 The link unit at the east edge registers the link inputs (mem_req_credit, mem_rsp_valid, mem_rsp_data) before any logic, so a credit counts and a fill is taken one cycle after it arrives. It takes one message a cycle from the slices' link queues, round robin, while it holds message credits (an 8-bit count). The pick takes two cycles: in the first, the arbiter grants a queue, which pops, takes a credit and returns the slice's queue credit, while each queue's head is copied into a pick register beside it; in the second, the registered grant selects one pick register into the message register, which drives the port. A message therefore leaves two cycles after its grant, in grant order. In one cycle, the path from a queue's read pointer through the arbiter and the select of eight heads across the spine missed setup by 16.0 ps at the slow corner (runs/ 31). Fills enter an eight-entry fill buffer and are passed on to the slice named by qid[2:0], one a cycle. A bad message also takes a fill-buffer entry and is dropped at the head, which earns its credit back. Fill credits are granted only while every slice has finished its tag initialisation and BIST is idle. The slice always takes a fill, because each open miss entry owns a data slot.
 
-The AXI4-Lite block runs on clk_cfg. It takes one write and one read at a time, so writes are at least three clk_cfg cycles apart. Configuration is copied into a clk_core register on each write, and only rst_core_n resets the copy. Start and clear commands cross to clk_core as a one-cycle clk_cfg strobe and act once, on its first clk_core cycle.
+The AXI4-Lite block runs on clk_cfg. It takes one write and one read at a time, so writes are at least three clk_cfg cycles apart. Configuration is copied into a clk_core register on each write of EPOCH_INTERVAL, and only rst_core_n resets the copy. Start and clear commands cross to clk_core as a one-cycle clk_cfg strobe and act once, on its first clk_core cycle.
 
 Before it judges a BIST start, the BIST controller closes the update ports for two cycles, so a request taken in the same cycle as the start is counted as traffic and the start is refused. At the end of the march it holds bist_en for eight more cycles, samples the slices' fail flags and then asks every slice to clear its tags again. The statistics counters and the BIST controller run on clk_core. Paths between clk_cfg and clk_core are synchronous and timed with one clk_core period each way, so no synchronizer sits between them.
 
@@ -159,7 +159,7 @@ Credits
 
 The slice grants one request credit a cycle to the crossbar only while, with pending counting credits granted and unused, requests in the bank queues and new requests in I and RC:
 
-- credits granted and unused plus the fuller bank queue stay below the bank queue depth,
+- credits granted and unused plus the fuller bank queue stay below the bank queue depth, judged before each grant, so the crossbar may hold up to 8 unused credits,
 - pending stays below the free miss entries and below the free parking slots,
 - pending plus the WAIT_WAY entries, plus a victim push in U, stays below the free write-back entries.
 
@@ -168,7 +168,7 @@ So every update that reaches RC finds a miss entry, a parking slot and a write-b
 Ranks, epochs and scrubbing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice counts epochs with an 8-bit counter that advances every EPOCH_INTERVAL cycles (at least 1,024). Each bank has a scrubber that requests one set every 256 cycles, in set order. A scrub operation reads the tag word, shifts the ranks and writes it back with the current stamp. It takes an idle read slot, and is forced ahead of new requests once it has waited 128 cycles. Every set is thus rewritten at least every 65,536 cycles, so no stamp ages past 64 epochs and the 8-bit stamp never wraps. Scrubbing costs at most one slot in 256 under full load.
+Each slice counts epochs with an 8-bit counter that advances every EPOCH_INTERVAL cycles (at least 1,024). Each bank has a scrubber that requests one set every 256 cycles, in set order. A scrub operation reads the tag word, shifts the ranks and writes it back with the current stamp. It takes an idle read slot, and is forced ahead of new requests once it has waited 128 cycles. Every set is thus rewritten at least every 65,536 cycles, so no stamp ages past 64 epochs and the 8-bit stamp never wraps. Under full load, scrubbing costs each bank one read slot in 256. The two banks' forced scrubs fall in different cycles, so a slice fed one request a cycle with alternating banks takes 254 in 256 cycles (0.992 a cycle), not one a cycle.
 
 Operation details
 ~~~~~~~~~~~~~~~~~
@@ -199,6 +199,75 @@ Link interface
 
 The slice's link FIFO sends one message a cycle against credits from its link-unit queue (2 at reset). Slice messages carry qid[16:3]; the link unit adds the slice number.
 
+Slice ports
+~~~~~~~~~~~
+
+Every slice port is on clk_core, and the slice takes its reset from the top's copy register for that slice. The BIST bus is sampled at the slice edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Description
+   * - clk_core, rst_core_n
+     - in
+     - 1, 1
+     - clock, and reset (synchronous to clk_core, active low)
+   * - req_valid, req_data, req_port
+     - in
+     - 1, 48, 2
+     - request from the crossbar in the format of updN_req_data, and the port that sent it
+   * - req_credit
+     - out
+     - 1
+     - one-cycle pulse: one request credit to the crossbar
+   * - rsp_valid, rsp_data, rsp_port
+     - out
+     - 1, 38, 2
+     - response bits 37:0 and its port
+   * - rsp_credit
+     - in
+     - 1
+     - one-cycle pulse: one response queue credit
+   * - lnk_valid, lnk_data
+     - out
+     - 1, 80
+     - link message: [63:0] word, [77:64] qid[16:3], [79:78] type
+   * - lnk_credit
+     - in
+     - 1
+     - one-cycle pulse: one link queue credit
+   * - fill_valid, fill_data
+     - in
+     - 1, 78
+     - fill: [63:0] word, [77:64] qid[16:3]
+   * - bist_en, bist_we, bist_data, bist_cmp, bist_exp, bist_clear, bist_addr
+     - in
+     - 1 each, bist_addr 8
+     - BIST bus
+   * - bist_fail
+     - out
+     - 1
+     - sticky compare failure
+   * - ctl_epoch_interval, ctl_init_start
+     - in
+     - 20, 1
+     - clk_core copy of EPOCH_INTERVAL, and a one-cycle pulse that starts the tag initialisation after BIST
+   * - evt_init_done
+     - out
+     - 1
+     - level: the tag initialisation has ended
+   * - evt_hit, evt_miss, evt_fill_request, evt_writeback, evt_local_fill, evt_parity_error, evt_count_error, evt_opcode_error, evt_fill_error
+     - out
+     - 1 each
+     - one-cycle event pulses for the statistics counters
+   * - scan_en, test_mode, scan_in, scan_out
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan shift enable, test mode and two chains
+
 Clocks, resets and test
 -----------------------
 
@@ -222,7 +291,7 @@ rst_core_n and rst_cfg_n are asynchronous inputs, each synchronized by two flip-
 
 Every flip-flop is on a scan chain, and every clock gate is the kit's integrated gate behind a wrapper, with its test enable on scan_en. The modes are func (test_mode and scan_en low) and shift (both high). Chains do not mix clocks. Chains 0 to 7 enter their slice through a plain register at the top (scan_head_q), because a scan_in port wired straight to a far slice cannot meet the top's input budget (450 ps) and the slice's (400 ps) in one cycle. Those eight registers are the only flip-flops outside the chains' scan cells, and each adds one stage to its chain.
 
-The top's clock reaches its registers and the slices in two parts. The slices' clock pins leave the net before the tree is built, and the tree builder balances the registers and clock gates with their insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 100 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency (285 ps at the slow corner) after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. A leaf that the builder reaches late over a long wire (the scan head registers at the north edge, the west end of the spine) is moved to the nearest point of the trunk that is early enough, behind one buffer that the leaves on that point share, and every early leaf gets delay cells in front of its driver. Hung on the trunk directly, 71 such leaves loaded it enough to make four slices up to 87 ps late (runs/ 15). The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07); built without insertion delay, it left the gated registers 100 ps after the free ones (runs/ 10).
+The top's clock reaches its registers and the slices in two parts. The slices' clock pins leave the net before the tree is built, and the tree builder balances the registers and clock gates with their insertion delay. The slices get a trunk of their own from the north clock pin, down the centre channel and along the spine, with a buffer every 50 um. Delay cells then balance the two: the slices come in together, and the register tree's mean arrival lies the slices' own mean register latency (302 ps at the slow corner, from the slice's sign-off) after them, so that the port registers on both sides of a slice edge are clocked together. clk_cfg, which shares timed paths with clk_core, is delayed to the same mean. A leaf that the builder reaches late over a long wire (the scan head registers at the north edge, the west end of the spine) is moved to the nearest point of the trunk that is early enough, behind one buffer that the leaves on that point share, and every early leaf gets delay cells in front of its driver. Hung on the trunk directly, 71 such leaves loaded it enough to make four slices up to 87 ps late (runs/ 15). The tree builder, left to itself, balanced every register against the slices' longest clock path, which put the top's registers about 150 ps after the slices' own (runs/ 07); built without insertion delay, it left the gated registers 100 ps after the free ones (runs/ 10).
 
 Floorplan
 ---------
@@ -253,4 +322,4 @@ Every slice port meets a register at the top. The farthest slice port lies about
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-We take 3 mW for each macro (240 mW in all, an estimate) and about 120 mW of logic, so peak power is about 0.36 W, and 0.45 W at 1.25 times peak. Static drop is linear in current, so the limit of 3% at 1.25 times peak is 2.4% at peak. We give 0.4% to the slice and 1.9% to the top, 2.3% in all, which is 2.9% at 1.25 times peak. The top is fed from bumps on a 50 um pitch, alternating VDD and VSS, each modelled as source points on the straps under its footprint. The M7 to M9 straps are sized once, by an IR run on the bare top grid before placement, and are never thinned later. Figures that rest on the macros' typical-only view and the 3 mW estimate are estimates.
+We take 3 mW for each macro (240 mW in all, an estimate) and about 120 mW of logic, so peak power is about 0.36 W, and 0.45 W at 1.25 times peak. Static drop is linear in current, so the limit of 3% at 1.25 times peak is 2.4% at peak. We give 0.4% to the slice and 1.9% to the top, 2.3% in all, which is 2.9% at 1.25 times peak. The top is fed from bumps on a 50 um pitch, alternating VDD and VSS, each modelled as source points on the straps under its footprint. The floorplan draws M7 straps of 0.544 um and M8 and M9 straps of 1.6 um on a 12.5 um pitch a net. With those, the top's sign-off read 3.12% of drop on VDD and 4.21% on VSS (run 23), nearly all of it in M8 and M9, so the threshold round draws both layers again on the routed layout as straps of 1.92 um on a 6.0 um pitch a net, and no signal uses them (run 24 on). No IR run was made on the bare grid. Figures that rest on the macros' typical-only view and the 3 mW estimate are estimates.

@@ -8,7 +8,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The spine cells get the slice grid (rails on M1 and M2, straps on M5 and M6). M7 to M9 cover the
 # whole chip, M8 and M9 carry power only. The bumps stand on a 50 um pitch, VDD and VSS alternating in
 # both directions, so M8 and M9 repeat each net every 12.5 um: every 20 um bump footprint then covers
-# at least one strap of its own net in both directions, wherever the bump grid falls.
+# at least one strap of its own net in both directions, wherever the bump grid falls. These M8 and M9
+# straps serve placement and routing only: the threshold round draws both layers again, wider and
+# denser (flow/top_grid.tcl), because these failed the top's IR budget (run 23).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
