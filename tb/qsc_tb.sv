@@ -13,6 +13,7 @@ module qsc_tb;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n  = 1'b0;
   logic mem_rst_n  = 1'b0;   // controller end of the link
+  int   cfg_phase  = 0;      // 1: clk_cfg rises on the other clk_core edges
 
   // DESIGN PORTS
   logic [3:0]  req_valid;
@@ -151,6 +152,13 @@ module qsc_tb;
   // CLOCK GENERATION
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cfg_phase=%d", cfg_phase));
+    if (cfg_phase != 0) begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
     forever begin
       #(period_ns / 2.0);
       clk_core = 1'b1;
@@ -696,6 +704,80 @@ module qsc_tb;
       drain();
     end
     foreach (rsp_ready_percent[p]) rsp_ready_percent[p] = 100;
+  endtask
+
+  // ONE SLICE A PORT
+  // Port N keeps to slice N, two queues a bank, and alternates banks from one request to the next.
+  localparam int SliceRampCycles   = 300;
+  localparam int SliceWindowCycles = 12000;
+  localparam int SliceSetBase      = 40;
+  localparam int LongEpochCycles   = 1048575;
+
+  function automatic bit [16:0] slice_qid(int port, int index);
+    return qid_make(port, index % 2, SliceSetBase, (index / 2) % 2);
+  endfunction
+
+  task automatic test_slice_hits();
+    int              sent [4] = '{0, 0, 0, 0};
+    longint unsigned taken [4];
+    longint unsigned total = 0;
+    longint unsigned misses_before;
+    int              dry_cycles = 0;
+    int              held_cycles = 0;
+    real             figure;
+
+    wait_init_done();
+
+    // NO EPOCH IN THE WINDOW
+    // The new interval only loads when the 4096-cycle interval running since the core reset
+    // release ends, so the window starts after that.
+    reg_write(REG_EPOCH_INTERVAL, 32'(LongEpochCycles));
+    if (cycle < core_release_at + EPOCH_RESET + 64)
+      wait_cycles(int'(core_release_at + EPOCH_RESET + 64 - cycle));
+
+    // INSTALLS
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++)
+        send(p, slice_qid(p, i), OP_READ);
+    drain();
+    misses_before = sb.misses;
+
+    // SUSTAINED LOAD
+    for (int c = 0; c < SliceRampCycles + SliceWindowCycles; c++) begin
+      if (c == SliceRampCycles)
+        foreach (taken[p]) taken[p] = accepted_total[p];
+      if (c >= SliceRampCycles) begin
+        if (req_valid != 4'hF)
+          dry_cycles++;
+        if (rsp_ready != 4'hF)
+          held_cycles++;
+      end
+      for (int p = 0; p < 4; p++)
+        while (tx_queue[p].size() < 4) begin
+          send(p, slice_qid(p, sent[p]), OP_READ);
+          sent[p]++;
+        end
+      wait_cycles(1);
+    end
+    foreach (taken[p]) begin
+      taken[p] = accepted_total[p] - taken[p];
+      total += taken[p];
+    end
+
+    figure = real'(total) / real'(SliceWindowCycles) / 4.0;
+    $display("FIGURE slice_hit_updates_per_cycle %0.5f", figure);
+    note($sformatf("one slice a port: %0d %0d %0d %0d requests taken in %0d cycles, %0.5f a cycle in all",
+                   taken[0], taken[1], taken[2], taken[3], SliceWindowCycles,
+                   real'(total) / real'(SliceWindowCycles)));
+    if (dry_cycles != 0)
+      fail($sformatf("one slice a port: a port offered no request in %0d cycles of the window", dry_cycles));
+    if (held_cycles != 0)
+      fail($sformatf("one slice a port: a response ready was low in %0d cycles of the window", held_cycles));
+    if (figure < 0.95)
+      fail($sformatf("one slice a port: %0.5f updates a cycle a slice, below 0.95", figure));
+    drain();
+    if (sb.misses != misses_before)
+      fail($sformatf("one slice a port: %0d misses on queues already cached", sb.misses - misses_before));
   endtask
 
   // WORKLOAD
@@ -1994,6 +2076,148 @@ module qsc_tb;
     fill_latency = 8;
   endtask
 
+  // AXI4-LITE PORT UNDER EACH RESET ALONE
+  // The pin changes at a clk_core falling edge and edges are counted from there, edge 1 being the
+  // next rising edge. Each clk_cfg edge is judged on the readies half a clk_core cycle before it,
+  // where they have settled. With cfg_first set, clk_core edge 1 carries a clk_cfg edge.
+  task automatic port_closing(bit core, int length, bit cfg_first, bit write_probe);
+    string     pin    = core ? "rst_core_n" : "rst_cfg_n";
+    string     clock  = core ? "clk_core" : "clk_cfg";
+    string     place  = cfg_first ? "on" : "after";
+    string     access = write_probe ? "write" : "read";
+    string     what   = $sformatf("%s low for %0d %s cycles, clk_cfg edge %s clk_core edge 1", pin, length, clock,
+                                  place);
+    int        hold = core ? length : 2 * length;   // clk_core cycles
+    int        core_edge   = 0;   // since the pin last changed
+    int        cfg_edge    = 0;
+    int        fall_core   = 0;   // since the pin fell
+    int        fall_cfg    = 0;
+    int        closed_cfg  = 0;   // first clk_cfg edge seen closed after the fall
+    int        closed_core = 0;
+    int        opened_cfg  = 0;   // clk_cfg edge of the first transfer after the rise
+    int        opened_core = 0;
+    bit        released = 1'b0;
+    bit        finished = 1'b0;
+    bit [31:0] data = '0;
+    bit [1:0]  resp = '0;
+    bit        ok   = 1'b0;
+    bit [2:0]  ready;
+    bit        offered;
+    bit        must_low;
+
+    wait_cycles(2);
+    while ((clk_cfg == 1'b0) != cfg_first)
+      wait_cycles(1);
+    if ({cfg_awready, cfg_wready, cfg_arready} != 3'b111) begin
+      fail($sformatf("%s: readies (aw, w, ar) %b before the reset, expected all high", what,
+                     {cfg_awready, cfg_wready, cfg_arready}));
+      return;
+    end
+
+    // ASSERTION
+    if (core) begin
+      tx_flush();
+      rst_core_n = 1'b0;
+      mem_rst_n  = 1'b0;
+      sb.cache_reset(1'b1);
+      link_log.delete();
+      credit_withhold  = 1'b0;
+      credit_allowance = -1;
+    end else
+      rst_cfg_n = 1'b0;
+
+    // Posted now, held through the reset, valid from the first clk_cfg edge after the release.
+    fork
+      begin
+        if (write_probe)
+          u_axi.write(REG_EPOCH_INTERVAL, EPOCH_RESET, 4'hF, resp, ok, 1'b1);
+        else
+          u_axi.read(REG_ID, data, resp, ok, 1'b1);
+        finished = 1'b1;
+      end
+    join_none
+
+    // EDGE BY EDGE
+    for (int n = 1; n <= hold + 24 && opened_core == 0; n++) begin
+      if (n == hold + 1) begin
+        if (core)
+          release_core(0);
+        else
+          rst_cfg_n = 1'b1;
+        released  = 1'b1;
+        core_edge = 0;
+        cfg_edge  = 0;
+      end
+
+      core_edge++;
+      fall_core++;
+      if (clk_cfg == 1'b0) begin
+        cfg_edge++;
+        fall_cfg++;
+        ready   = {cfg_awready, cfg_wready, cfg_arready};
+        offered = write_probe ? cfg_awvalid && cfg_wvalid : cfg_arvalid;
+        if (!released)
+          must_low = core ? core_edge >= 5 : cfg_edge >= 4;
+        else
+          must_low = core ? core_edge <= 6 : cfg_edge <= 4;
+        if (ready == 3'b000 && closed_cfg == 0) begin
+          closed_cfg  = fall_cfg;
+          closed_core = fall_core;
+        end
+
+        if (must_low && ready != 3'b000)
+          fail($sformatf("%s: readies (aw, w, ar) %b at clk_cfg edge %0d (clk_core edge %0d) after %s %s%s, %s",
+                         what, ready, cfg_edge, core_edge, pin, released ? "rose" : "fell",
+                         released ? $sformatf(", clk_core edge %0d after it fell", fall_core) : "", "expected low"));
+        else if (released && !must_low) begin
+          opened_cfg  = cfg_edge;
+          opened_core = core_edge;
+          if (ready != 3'b111)
+            fail($sformatf("%s: readies (aw, w, ar) %b at clk_cfg edge %0d (clk_core edge %0d) after %s rose, %s",
+                           what, ready, cfg_edge, core_edge, pin, "expected high"));
+          else if (!offered)
+            fail($sformatf("bench: %s: the held %s was not valid at clk_cfg edge %0d after %s rose", what, access,
+                           cfg_edge, pin));
+        end
+      end
+      wait_cycles(1);
+    end
+
+    // ANSWER
+    for (int i = 0; i < 100 && !finished; i++)
+      wait_cycles(1);
+    if (!finished)
+      fail($sformatf("%s: the %s taken at clk_cfg edge %0d was never answered", what, access, opened_cfg));
+    else if (!ok)
+      fail($sformatf("%s: the first %s was cut", what, access));
+    else if (resp != 2'b00)
+      fail($sformatf("%s: the first %s answered %0d", what, access, resp));
+    else if (!write_probe && data != ID_VALUE)
+      fail($sformatf("%s: ID reads %08h in the first transfer after the release", what, data));
+    else
+      note({$sformatf("%s: closed from clk_cfg edge %0d (clk_core edge %0d) after the fall, ", what, closed_cfg,
+                      closed_core),
+            $sformatf("first %s at clk_cfg edge %0d (clk_core edge %0d) after the rise", access, opened_cfg,
+                      opened_core)});
+    if (write_probe)
+      reg_expect(REG_EPOCH_INTERVAL, EPOCH_RESET, {what, ": EPOCH_INTERVAL after the first write"});
+  endtask
+
+  // Four cycles of its clock is the shortest reset the integration notes allow. Nine clk_core
+  // cycles release the core reset on the other clk_cfg phase from the one it fell on.
+  task automatic test_reset_ports();
+    wait_init_done();
+    port_closing(1'b1, 4, 1'b1, 1'b0);
+    port_closing(1'b1, 4, 1'b0, 1'b0);
+    port_closing(1'b1, 9, 1'b1, 1'b1);
+    port_closing(1'b1, 9, 1'b0, 1'b1);
+    port_closing(1'b0, 4, 1'b1, 1'b0);
+    port_closing(1'b0, 4, 1'b0, 1'b0);
+    port_closing(1'b0, 8, 1'b1, 1'b1);
+    port_closing(1'b0, 8, 1'b0, 1'b1);
+    wait_init_done();
+  endtask
+
   // REGISTERS
   task automatic test_registers();
     bit [31:0] value;
@@ -2533,6 +2757,7 @@ module qsc_tb;
     power_on(skew);
     case (test_name)
       "hits":      test_hits();
+      "slice_hits": test_slice_hits();
       "workload":  test_workload();
       "misses":    test_misses();
       "errors":    test_errors();
@@ -2540,6 +2765,7 @@ module qsc_tb;
       "credits":   test_credits();
       "bist":      test_bist();
       "resets":    test_resets();
+      "reset_ports": test_reset_ports();
       "registers": test_registers();
       "epochs": begin
         test_epoch_default();
