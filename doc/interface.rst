@@ -296,7 +296,30 @@ Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored. 
      - 0
      - link errors, in the link unit and in the slices
 
-Statistics counters are 32 bits, wrap, live on clk_core and are reset only by rst_core_n. A read returns the count as of the clk_cfg edge that takes the read address (events up to the cycle before). A counter cleared in the same cycle as an event reads zero afterwards.
+Statistics counters are 32 bits, wrap, live on clk_core and are reset only by rst_core_n. A read returns the count held after the clk_core edge before the clk_cfg edge that takes the read address. CLEAR acts on the third clk_core edge after the later of its address and data handshakes, one cycle after bvalid rises. An event that reaches its counter on that edge is lost, and the counter reads zero afterwards.
+
+A counter sees its event inside the block, so seen from the ports the count changes before or after the event by these numbers of clk_core cycles (the bench's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Port event
+     - Count changes
+   * - HITS, MISSES, LOCAL_FILLS
+     - response handshake of the request
+     - at least 3, 7 and 7 cycles before it
+   * - PARITY_ERRORS, COUNT_ERRORS, OPCODE_ERRORS
+     - response handshake with the flag
+     - at least 2 cycles before it
+   * - FILL_REQUESTS, WRITEBACKS
+     - message taken from mem_req_valid
+     - at least 2 cycles before it
+   * - LINK_ERRORS
+     - bad message taken at mem_rsp_valid
+     - 4 cycles after it (bad type or spare bits), 6 cycles after it (fill with no fill outstanding)
+
+A response or link message that waits in the block, for rsp_ready or for a credit, is counted that much earlier still.
 
 Each slice counts at most one event of each kind a cycle, so a counter can rise by up to nine a cycle (eight slices and the link unit for LINK_ERRORS).
 
