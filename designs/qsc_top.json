@@ -70,14 +70,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=hits",
-      "+test=slice_hits",
       "+test=workload",
       "+test=misses",
       "+test=ordering",
       "+test=credits",
       "+test=bist",
       "+test=resets",
-      "+test=reset_ports",
       "+test=registers",
       "+test=epochs",
       "+test=errors",

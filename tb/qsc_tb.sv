@@ -724,16 +724,20 @@ module qsc_tb;
     longint unsigned misses_before;
     int              dry_cycles = 0;
     int              held_cycles = 0;
+    longint unsigned boundary;
     real             figure;
 
     wait_init_done();
 
     // NO EPOCH IN THE WINDOW
-    // The new interval only loads when the 4096-cycle interval running since the core reset
-    // release ends, so the window starts after that.
+    // The new interval only loads when the 4096-cycle interval that is running ends, so the window
+    // starts after that boundary. A write within 100 cycles of a boundary may miss it, so the one
+    // after is taken then. Every earlier interval of the run is the reset value.
     reg_write(REG_EPOCH_INTERVAL, 32'(LongEpochCycles));
-    if (cycle < core_release_at + EPOCH_RESET + 64)
-      wait_cycles(int'(core_release_at + EPOCH_RESET + 64 - cycle));
+    boundary = core_release_at + EPOCH_RESET * ((cycle - core_release_at) / EPOCH_RESET + 1);
+    if (boundary - cycle < 100)
+      boundary += EPOCH_RESET;
+    wait_cycles(int'(boundary + 64 - cycle));
 
     // INSTALLS
     for (int p = 0; p < 4; p++)
@@ -2756,7 +2760,10 @@ module qsc_tb;
 
     power_on(skew);
     case (test_name)
-      "hits":      test_hits();
+      "hits": begin
+        test_hits();
+        test_slice_hits();
+      end
       "slice_hits": test_slice_hits();
       "workload":  test_workload();
       "misses":    test_misses();
@@ -2764,7 +2771,10 @@ module qsc_tb;
       "ordering":  test_ordering();
       "credits":   test_credits();
       "bist":      test_bist();
-      "resets":    test_resets();
+      "resets": begin
+        test_resets();
+        test_reset_ports();
+      end
       "reset_ports": test_reset_ports();
       "registers": test_registers();
       "epochs": begin
