@@ -35,7 +35,7 @@ Open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps
 
 ## RTL freeze
 
-RTL is frozen at commit d7aa8bd. The last two changes before it came from reports: the scan chain head registers at the top (a func-mode miss of 300.9 ps on scan_in[7] to u_slice_7 after the top's tree, commit 28b696c) and the RTL checks that wait for a reset (sign-off gatesim of the slice, 0 of 24 runs, commit d7aa8bd). Three changes came after the freeze, each with its report. The link unit's two-cycle message pick (commit 1a4f1dc), after run 31's top missed setup by 16.0 ps at the slow corner from u_link_unit.g_slice[1].u_queue.read_pointer[0] to u_link_unit.out_word[57] with margins and a threshold round tried first; and in the same commit the RTL checks' four-cycle reset rule, after run 31's top gatesim failed at qsc_issue.sv:135 in u_slice_4 under one random initialisation (check code only, though it moves the slice's synthesis by 1%). The first was the link input registers in the link unit (commit 6bc656e), after the balanced top tree missed setup at the slow corner by 73.0 ps at u_link_unit.u_fill_buffer.g_entry[7].u_gate.u_icg/ENA from mem_rsp_valid and by 43.1 ps at message_credits[7] from mem_req_credit (run 12). The top's bench, mutants and coverage passed on each of those commits. An RTL change needs a reason from a report, a review or a failing test. CI runs coverage.
+RTL is frozen at commit d7aa8bd. The last two changes before it came from reports: the scan chain head registers at the top (a func-mode miss of 300.9 ps on scan_in[7] to u_slice_7 after the top's tree, commit 28b696c) and the RTL checks that wait for a reset (sign-off gatesim of the slice, 0 of 24 runs, commit d7aa8bd). Four changes came after the freeze, each with its report. The link unit's two-cycle message pick (commit 1a4f1dc), after run 31's top missed setup by 16.0 ps at the slow corner from u_link_unit.g_slice[1].u_queue.read_pointer[0] to u_link_unit.out_word[57] with margins and a threshold round tried first; and in the same commit the RTL checks' four-cycle reset rule, after run 31's top gatesim failed at qsc_issue.sv:135 in u_slice_4 under one random initialisation (check code only, though it moves the slice's synthesis by 1%). The first was the link input registers in the link unit (commit 6bc656e), after the balanced top tree missed setup at the slow corner by 73.0 ps at u_link_unit.u_fill_buffer.g_entry[7].u_gate.u_icg/ENA from mem_rsp_valid and by 43.1 ps at message_credits[7] from mem_req_credit (run 12). The top's bench, mutants and coverage passed on each of those commits. The fourth, at the top only, is the AXI4-Lite port's closing under reset (commit a3b50c8): the port took transfers at the clk_cfg edges on clk_core edges 3 and 5 (4 and 6 with the other phase) after rst_core_n fell, while the statistics counters, the BIST controller and the configuration copy were already in reset, and at clk_cfg edges 1 to 4 after rst_cfg_n fell; test=reset_ports fails at 8 edges before it and passes after it. An RTL change needs a reason from a report, a review or a failing test. CI runs coverage.
 
 ## Rebuild
 
