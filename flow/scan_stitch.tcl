@@ -129,6 +129,30 @@ proc serpentine {part columns} {
     return $order
 }
 
+# CHAIN TAILS
+# With SCAN_TAIL_POINT set (x and y in um), each clock's chains end on the flops of that clock nearest
+# the point, one a chain, taken out of their own parts. The top sets it where its scan_out pins stand:
+# a chain that ends in its own part ends up to 400 um from its pin, and scan_out keeps the update
+# ports' 450 ps budget in both modes. Synchroniser first stages are never taken.
+proc chain_tails {flops point count dbu sync_paths} {
+    lassign $point point_x point_y
+    set ranked {}
+    foreach entry $flops {
+        lassign $entry inst x y
+        if {[sync_first_stage $inst $sync_paths]} continue
+        lappend ranked [list $inst [expr {abs($x / double($dbu) - $point_x) + abs($y / double($dbu) - $point_y)}]]
+    }
+    # West to east, as the parts go.
+    set nearest [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]]
+    set placed [lmap entry $nearest {list [lindex $entry 0] [lindex [[lindex $entry 0] getLocation] 0]}]
+    return [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
+}
+
+set tail_point ""
+if {[info exists ::env(SCAN_TAIL_POINT)] && $::env(SCAN_TAIL_POINT) ne ""} {
+    set tail_point $::env(SCAN_TAIL_POINT)
+}
+
 set chain_orders {}
 dict for {clock chains} $groups {
     if {![dict exists $flops_by_clock $clock]} {
@@ -139,6 +163,16 @@ dict for {clock chains} $groups {
     set count [llength $chains]
     if {$total < 2 * $count} {
         error "scan_stitch: only $total scan flops on '$clock' for $count chains"
+    }
+    set tails {}
+    if {$tail_point ne ""} {
+        set tails [chain_tails $flops $tail_point $count $dbu $sync_paths]
+        set kept {}
+        foreach entry $flops {
+            if {[lindex $entry 0] ni $tails} { lappend kept $entry }
+        }
+        set flops $kept
+        set total [llength $flops]
     }
 
     # Parts go west to east, so they follow the chain starts where those are known.
@@ -154,6 +188,9 @@ dict for {clock chains} $groups {
         set part [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
         set order [serpentine $part $columns_per_chain]
         set chain [lindex $chains $index]
+        if {[llength $tails] > 0} {
+            lappend order [lindex $tails $index]
+        }
 
         # Move a synchroniser first stage away from the chain end.
         set end [expr {[llength $order] - 1}]

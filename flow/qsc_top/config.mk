@@ -59,6 +59,10 @@ export PDN_TCL := $(call mirror,$(FLOW_DIR)/top_pdn.tcl,$(INPUTS_DIR)/top_pdn.tc
 # Chains 0 to 7 run through the slices in the RTL and go on through a share of the top's clk_core
 # flops each. Chain 8 takes the clk_cfg flops alone.
 export SCAN_CLOCK_CHAINS = clk_core:0,1,2,3,4,5,6,7 clk_cfg:8
+# Every chain ends on a flop near the middle of the north edge, where the scan_out pins stand (x and y
+# in um). Ended in its own part, chain 7 ran 390 um to its pin and missed its budget by 74.9 ps after
+# placement (run 36's first placement).
+export SCAN_TAIL_POINT = 204 505
 # The spine's standard cells fill about 28% of it, and placement packs them into its centre at the
 # platform's density of 0.60. Spread at 0.40, they cost the link unit's gather of the slice queues
 # 170 ps of setup after global routing and cut the router's first pass only from 16,071 to 15,167
@@ -110,7 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL := $(call mirror,$(FLOW_DIR)/top_pre_grt.tcl,$(INPUT
 export PRE_FINAL_REPORT_TCL := $(call mirror,$(FLOW_DIR)/top_final_rc.tcl,$(INPUTS_DIR)/top_final_rc.tcl)
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
-PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS
+PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS SCAN_TAIL_POINT
 CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
 $(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL) $(TOP_CLOCK_REGROUP_TCL)
