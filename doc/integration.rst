@@ -113,7 +113,7 @@ Power
 Known weaknesses
 ----------------
 
-- Hardwood-QSC is not signed off as a whole. In run 35 the slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF, IR 0.378% against 0.4%), and the top passes its timing, LVS and clock checks (setup +7.7 ps, hold +5.6 ps at FF). Flat timing across both levels (``make flat-timing``) fails by -9.4 ps of setup at SS on scan_out[0] and -0.3 ps of hold at FF from u_slice_7's and u_slice_2's rsp_data[16] into the top. The first comes from the port budget's reference register, which is a slice register in the flat netlist and a top register in the top's own timing; the second from the slice's view, whose early clock-to-output on that pin is about 8 ps later than the flat path. runs/35_clean_rebuild.rst and signoff/pending give the figures.
+- Hardwood-QSC is not signed off as a whole, and the top has not yet been laid out with the present RTL (the AXI4-Lite port's closing under reset) and constraints (the 50 ps phase error of clk_cfg). In run 35, before those changes, the slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF, IR 0.378% against 0.4%), and the top passes its timing, LVS and clock checks (setup +7.7 ps, hold +5.6 ps at FF). Flat timing across both levels (``make flat-timing``) fails by -9.4 ps of setup at SS on scan_out[0] and -0.3 ps of hold at FF from u_slice_7's and u_slice_2's rsp_data[16] into the top. The first comes from the port budget's reference register, which is a slice register in the flat netlist and a top register in the top's own timing; the second from the slice's view, whose early clock-to-output on that pin is about 8 ps later than the flat path. runs/35_clean_rebuild.rst and signoff/pending give the figures.
 - Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (bench test=hits, its slice_hits part), because each bank's forced scrub takes one read slot in 256 and the two banks' scrubs fall in different cycles.
 - The bench's clocks are ideal: clk_cfg's edges fall exactly on clk_core's, and the 50 ps phase error that the block allows is covered by the constraints alone, not by simulation. The bench's AXI4-Lite master checks the readies during a reset only from its fourth clk_cfg edge on, and takes clk_cfg edge 3 after a core release as the first on which the port may accept, one edge early; test=reset_ports checks the documented edges.
 - About 60,000 of the design's some 305,000 placed cells are hold and scan-input buffers (runs/29_hold_buffers.rst).

@@ -434,7 +434,18 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - slice 33,530; top 48,005 (SLVT 6.9%)
      - slice 60.1% of the core (55.4% after placement)
 
-Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_, `33_port_buffers_rail_spread.rst`_, `34_eco_references_straps.rst`_, `35_clean_rebuild.rst`_.
+   * - 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails (in progress)
+     - 2a37ccb
+     - slice base GDS; top through the tree, global routing unfinished
+     - slice base -36.08 (final report); top -74.89 after placement with run 35's stitch (scan_out[7]), +24.0 with the new tails, +0.4 after the tree's repair
+     - slice -1,206.42; top 0 after placement
+     - top tree's repair stopped at its buffer limit, -69.9
+     - top: overflow in the spine (x 150 to 180 um) after 45 extra rounds
+     - 
+     - 
+     - 
+
+Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_placement_trial.rst`_, `04_slice_clock_tree.rst`_, `05_top_placement.rst`_, `06_slice_density_040.rst`_, `07_top_clock_tree.rst`_, `08_slice_route.rst`_, `09_slice_eco.rst`_, `10_top_tree_and_route.rst`_, `11_slice_eco_signoff.rst`_, `12_top_tree_balanced.rst`_, `13_slice_eco_rounds_2_3.rst`_, `14_top_route.rst`_, `15_top_spread_spine.rst`_, `16_top_tap_buffers.rst`_, `17_slice_rebuild.rst`_, `18_top_route.rst`_, `19_bench_survivors.rst`_, `20_top_tree_gated_leaves.rst`_, `21_slice_eco.rst`_, `22_top_routed_views.rst`_, `23_top_eco.rst`_, `24_top_grid_signoff.rst`_, `25_top_flat_eco.rst`_, `26_bench_survivors.rst`_, `27_rebuild.rst`_, `28_rebuild_signoff.rst`_, `29_hold_buffers.rst`_, `30_bench_reset_epoch.rst`_, `31_top_reset_views.rst`_, `32_link_pick_rebuild.rst`_, `33_port_buffers_rail_spread.rst`_, `34_eco_references_straps.rst`_, `35_clean_rebuild.rst`_, `36_axi_reset_cfg_phase.rst`_.
 
 .. _01_slice_first_synthesis.rst: 01_slice_first_synthesis.rst
 .. _02_slice_placement.rst: 02_slice_placement.rst
@@ -471,3 +482,4 @@ Records: `01_slice_first_synthesis.rst`_, `02_slice_placement.rst`_, `03_top_pla
 .. _33_port_buffers_rail_spread.rst: 33_port_buffers_rail_spread.rst
 .. _34_eco_references_straps.rst: 34_eco_references_straps.rst
 .. _35_clean_rebuild.rst: 35_clean_rebuild.rst
+.. _36_axi_reset_cfg_phase.rst: 36_axi_reset_cfg_phase.rst

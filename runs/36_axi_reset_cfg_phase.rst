@@ -1,0 +1,46 @@
+36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails (in progress)
+=================================================================================
+
+The build folder was empty at the start (a new machine), so both levels are being built again by make from the committed files. This run carries two changes that the top must be laid out with: the AXI4-Lite port's closing under reset (RTL, commit a3b50c8) and the phase error of clk_cfg against clk_core (the top's SDC, commit 79f999e). It also carries the top ECO's margins for flat timing (commit 9174549) and, after the first placement, new scan chain tails at the top (commit 2a37ccb). The slice's RTL and constraints are unchanged. The run was not finished in this session: the figures below are those reached, and sign-off and flat timing were not run.
+
+Changes
+-------
+
+- RTL: the AXI4-Lite readies are cleared by the synchronized resets themselves, and the statistics counters, the BIST controller and the configuration copy take the core reset from a copy register one clk_core edge later (``ctl_rst_n``), as the slices do. The port is then closed at every clk_cfg edge after the logic behind it has taken its reset, with either phase of clk_cfg. Reopening is unchanged. Reason: the port took transfers at the clk_cfg edges on clk_core edges 3 and 5 (4 and 6 with the other phase) after rst_core_n fell, and at clk_cfg edges 1 to 4 after rst_cfg_n fell. With a readies gate after the registers, the path from the core reset register to the cfg_* outputs would have had no time left in the outputs' 1.0 ns budget, so the gate acts on the ready registers' inputs.
+- SDC: clk_cfg may reach its pin 50 ps before or after its clk_core edge. The crossings carry it in both modes as uncertainty between the two clocks (80 ps setup, 58 ps hold, each clock's own 30 and 8 ps included).
+- Top ECO (flow/top_eco.tcl): scan_out[0..7] repaired against a budget 20 ps tighter, and hold on paths out of the slices repaired with their views' early delays 4% lower (run 35's flat timing causes). Not yet run.
+- Top scan stitch (flow/scan_stitch.tcl with SCAN_TAIL_POINT in the top's configuration): every chain ends on one of the flops of its clock nearest the middle of the north edge, where the scan_out pins stand. The slice does not set SCAN_TAIL_POINT and is stitched as before.
+- Bench: test=resets goes on with reset_ports, which samples the readies at every clk_cfg edge from each reset's assertion to the first transfer after release (both clk_cfg phases, least and longer lengths), and test=hits goes on with slice_hits, which feeds slices 0 to 3 from their own ports with alternating banks and prints FIGURE slice_hit_updates_per_cycle. The sign-off command allows at most 12 bench runs, so neither is a run of its own.
+
+Function
+--------
+
+``make function-top`` at commit a61bca9: lock, design, bench (16 of 16), coverage and mutants pass; survivors 8, 29 and 90, as before. Figures::
+
+   bench_hit_updates_per_cycle        4
+   bench_slice_hit_updates_per_cycle  0.99217   (goal at least 1.0: not met, pending row)
+   bench_hit_latency_max_cycles       10
+
+test=reset_ports on the RTL before commit a3b50c8 fails at 8 edges (rst_core_n: clk_core edge 5 or 6 after the fall, by phase; rst_cfg_n: clk_cfg edge 4 after the fall), and passes after it; the old RTL passes the existing test=resets. ``make four-state`` passes (741 cycles). ``make early-top`` on the new top netlist passes lock, sdc, constrained and exceptions with the new uncertainty.
+
+Slice
+-----
+
+Base flow (``make slice-final``, 8 threads): final report -36.08 ps, TNS -1,206.42 ps, as in run 35. It took 9,304 s in the flow's stage total on this machine, against 80 minutes in run 35. The ECO, its threshold round, views and sign-off were running at the end of the session, at a lower priority than the top.
+
+Top
+---
+
+First placement, chains stitched as in run 35: setup -74.89 ps at scan_out[7] after detailed placement (ideal clocks), run 33: -6.2. Chain 7 ended in its own part on u_return_path.g_slice[7].middle_data[14] at (372.8, 243.3), 390 um from its pin at (243.7, 505.4), behind 10 wire buffers (595 ps). Chains 0 and 3 ended 370 and 380 um from theirs. The parts are cut by flop count and the netlist changed, so the tails differ from run 35's (chain 0 ended on u_return_path.g_slice[4].middle_data[36] there). No flop of the top stands nearer than about 229 um to a scan_out pin.
+
+Placement again with the new tails: chain tails at u_return_path.g_slice[1] queue entries, u_bist_controller.fail_seen[2] and u_link_unit.pick_head[198] on clk_core, and u_axi_regs.cfg_rdata[2] on clk_cfg. Setup after detailed placement +24.0 ps, TNS 0. After the tree and its repair: setup +0.4 ps in the repair's own reading; hold repair stopped at its buffer limit (RSZ-0060, 5,949 buffers, -69.9 ps at u_crossbar.slice_data[287]/SI), as in runs 31 and 32 (row top_scan_hold). Of those buffers, about 110 serve the crossings between clk_cfg and clk_core.
+
+.. image:: img/qsc_top_place_36.png
+   :width: 240
+
+Global routing did not converge in the session: after 30 extra rounds it still had overflow, dropped the non-default rule of one clock net and began 30 more, with total overflow of 304, 236 and 270 after 5, 10 and 15 of them. The overflow is horizontal and lies in the spine between x = 150 and 180 um (y = 220 to 280 um), where the spine's cells are densest (about 4,300 cells, 420 to 700 of them hold buffers, in each 20 um column). The cause was not found: the clock crossings' hold buffers are about 125 of the 800 hold buffers in that box, and runs 31 and 32 reached global routing without overflow.
+
+Not done
+--------
+
+The top's routing, ECO, threshold round, views and sign-off; the slice's ECO chain and sign-off; flat timing. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.

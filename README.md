@@ -8,14 +8,15 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an empty build folder on a new machine with make's targets, the levels side by side, and adds a hold margin by threshold swaps to both threshold rounds. The slice says SIGNOFF PASS (setup +5.2 ps, hold +5.3 ps at FF against run 34's +0.24, IR 0.378%), run with `--record`, which renewed its rows in runs/signoff.csv. The top's base flow and ECO repeat runs 33 and 34 (48,005 cells, SLVT 6.9%); its whole sign-off with `--record` passed every check, DRC, LVS, levels and IR included (setup +7.7 ps, hold +5.6 ps at FF), and failed only record on its pending row `qsc_top:record`, which that run's renewed figures made stale; the row is removed, and the top has not been run again without it. Flat timing still fails (row `flat_timing`): -9.4 ps of setup at SS on scan_out[0], whose port budget counts from a slice register in the flat netlist and from a top register in the top's sign-off, and -0.3 ps of hold at FF on two slice outputs (rsp_data[16]) into the top, which the slice's view reads about 8 ps later than the flat path. runs/35_clean_rebuild.rst gives the figures and the endpoints; the table names the run of each figure.
+Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out with them yet. Run 36 (commit 2a37ccb) placed it with new scan chain tails (+24.0 ps after placement, against -74.9 ps with the earlier tails) and built its tree, and its global routing had not converged when the session ended (overflow in the spine, runs/36_axi_reset_cfg_phase.rst). The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change: its SIGNOFF PASS of run 35 (setup +5.2 ps, hold +5.3 ps at FF, IR 0.378%) stands, and run 36's base flow repeats its base figure (-36.08 ps). Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
 | hit rate: 4 updates a cycle | 4.0 (bench `test=hits`, sign-off) | 21, 00c6805; 31, 7bfb40d |
 | hit latency at most 12 cycles | 10 cycles | 21; 31 |
+| each slice one update a cycle when its banks alternate (sustained load) | 0.99217 (bench test=hits, its slice_hits part): not met, each bank's forced scrub takes one read slot in 256 | 36, a61bca9 |
 | clk_core 1.0 GHz at SS with OCV, slice | setup +5.2 ps (sign-off, extracted) | 35, 030b75f |
-| clk_core 1.0 GHz at SS with OCV, top | setup +7.7 ps, scan_out included (sign-off, extracted) | 34, 1beae72 |
+| clk_core 1.0 GHz at SS with OCV, top | setup +7.7 ps, scan_out included (sign-off, extracted), on the RTL and constraints before commits a3b50c8 and 79f999e; not yet laid out with them | 34, 1beae72 |
 | hold at SS and FF | slice +5.3 ps at FF (run 35, 030b75f), top +5.6 ps at FF (run 34) (sign-off) | 35; 34 |
 | flat timing across both levels, both modes, both corners | func SS setup -9.4 ps (scan_out[0]), func and shift FF hold -0.3 ps (u_slice_7 rsp_data[16] into the top), shift SS passes: not met | 34; 35 |
 | SLVT at most 25% of cells | slice 8.1% of 33,530 (run 35), top 6.9% of 48,005 (run 34) of the results' standard cells | 35; 34 |
@@ -24,14 +25,14 @@ Release 1.0 is not made yet. Run 35 (commit 030b75f) rebuilt both levels from an
 | top: 2 x 4 slices, channels at most 10 um | 8.64 um channels, south row mirrored, 51.84 um spine; core 404.352 x 501.12 um (202,628.9 um2), die 408.672 x 505.44 um (206,559.2 um2, goal 207,000); 85.5% with the slices; 47,808 standard cells (run 32: 44,065; run 31: 43,413, 10,322 of them hold buffers and 2,123 scan-input buffers) | 33; 31 |
 | IR drop under 3% at 1.25 x peak (0.4% slice, 1.9% top) | slice 0.378% at 67.8 mW (sign-off passes, runs 34 and 35); top passes its ir check in run 34 (run 33: 1.219% at 560.4 mW, 80 bumps); 1.98% at 1.25 x peak in all in doc/ir_report.rst, from run 28's figures | 34 |
 | routing, DRC, LVS | 0 router violations, DRC and LVS pass at both levels | 34 |
-| line and branch coverage 90% | 100% of lines and branches at both levels | 19; 31 |
-| mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90), slice survivors 11 and 105, with the DR-04 share check (at least 85% and 70%) | 33, 52b66a3 |
+| line and branch coverage 90% | 100% of lines and branches at both levels (top again on the present RTL and bench, run 36) | 19; 31; 36 |
+| mutants | top 93.3% of all and 95% of control (survivors 8, 29, 90; the same on the present RTL and bench, run 36, a61bca9), slice survivors 11 and 105, with the DR-04 share check (at least 85% and 70%) | 33, 52b66a3; 36 |
 | scan shift through every chain | slice 2 of 2 chains (4,896 scan flops) on run 35's final netlist; top 9 of 9 chains (46,780 scan flops and 8 head registers) on run 34's | 35; 34 |
 | BIST on final netlists | test=bist, with a fault in one macro, passes on both levels' synthesized and final netlists in run 33's gatesim (24 of 24 runs at each level, test=credits included) | 33 |
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top tree's hold repair that still stops at its buffer limit (`top_scan_hold`); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
+Open: the top's layout and sign-off with the present RTL and constraints (run 36 stopped in global routing); the slice's sustained rate (`qsc_top:goals:bench_slice_hit_updates_per_cycle`: 0.99217 against 1.0). Also open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top tree's hold repair that still stops at its buffer limit (`top_scan_hold`); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
 
 ## RTL freeze
 
@@ -45,7 +46,7 @@ Every result is rebuilt by make from committed files, with `FLOW_HOME` pointing 
 
 It runs `make views` (both levels to GDS and the hand-off views in `build/handoff/`), then `tests/signoff.sh`: `signoff` on the slice and then on the top, the bump source points, the four-state run, the scan shift simulation, flat timing in both modes at both corners, the scan enable budget, and the floorplan and Vt checks. Only SIGNOFF PASS at both levels and every own check passing counts. After a change that moves the main figures, `SIGNOFF_RECORD=1 make signoff` renews `runs/signoff.csv`.
 
-On this machine (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28; 2 h 13 min in run 32 beside other runs), and the top 2 h 34 min from synthesis to its result on 14 threads (run 31; in run 32, 3 h 1 min from synthesis to its ECO, started after the slice's routed views and beside the slice's ECO and sign-off). Sign-off takes about 47 minutes for the slice and 56 for the top (DRC most of it), one after the other.
+On the machine of run 36 (15 cores at 2.0 GHz) the slice took 9,304 s (2 h 35 min) to its base GDS, about twice run 35's 80 minutes. On the machine of run 28 (15 cores), from an empty build folder, the slice takes about 70 minutes to its base GDS and 2 h 6 min to its result views (run 28; 2 h 13 min in run 32 beside other runs), and the top 2 h 34 min from synthesis to its result on 14 threads (run 31; in run 32, 3 h 1 min from synthesis to its ECO, started after the slice's routed views and beside the slice's ECO and sign-off). Sign-off takes about 47 minutes for the slice and 56 for the top (DRC most of it), one after the other.
 
 | Target | What it does |
 | --- | --- |
