@@ -102,6 +102,41 @@ Ports of qsc_top
 
 All handshakes are valid/ready: a transfer takes place on a rising edge of its clock where both are high. A valid, once raised, stays high with its data unchanged until the transfer. Ready may fall without a transfer.
 
+Port budgets
+------------
+
+Each port group leaves part of its clock period to the logic outside the block. An input budget is the time that the outside may take from its clock edge to the block's pin, and an output budget is the time that the outside needs from the block's pin to its own edge. Both count from the block's reference edge: the mean clock arrival at the block's port registers of that clock, which lies one clock tree insertion after the edge at the clock pin. An adjacent engine clocked at that reference keeps the whole budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+   * - upd*_req_*, upd*_rsp_*
+     - clk_core
+     - 450 ps
+     - 450 ps
+   * - mem_*
+     - clk_core
+     - 550 ps
+     - 550 ps
+   * - cfg_*
+     - clk_cfg
+     - 1.0 ns of 2.0 ns
+     - 1.0 ns of 2.0 ns
+   * - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - clk_core
+     - 450 ps
+     - 450 ps
+   * - scan_in[8], scan_out[8]
+     - clk_cfg
+     - 1.0 ns
+     - 1.0 ns
+
+Every input also has a hold budget of zero from the same reference. The resets have no budget: each meets a synchronizer.
+
 Update request and response
 ---------------------------
 
