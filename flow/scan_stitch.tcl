@@ -116,36 +116,39 @@ proc chain_start {block chain} {
 }
 
 # ORDER
-proc serpentine {part columns} {
+# With SCAN_TAIL_POINT (x and y in um, where the scan_out pins stand), each chain ends at the end of
+# its part nearest the point: the columns run towards the point's x and the last one ends on the side
+# of the point's y. Without it, the columns run west to east and the last one ends south.
+proc serpentine {part columns tail_point dbu} {
     set count [llength $part]
+    set column_order {}
+    for {set column 0} {$column < $columns} {incr column} { lappend column_order $column }
+    set last_increasing 0
+    if {$tail_point ne ""} {
+        lassign $tail_point point_x point_y
+        set xs [lmap entry $part {lindex $entry 1}]
+        set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+        if {$middle > $point_x} { set column_order [lreverse $column_order] }
+        set ys [lmap entry $part {lindex $entry 2}]
+        set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+        set last_increasing [expr {$point_y > $middle_y}]
+    }
     set order {}
-    for {set column 0} {$column < $columns} {incr column} {
+    set step 0
+    foreach column $column_order {
         set slice [lrange $part [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
-        set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+        if {$tail_point eq ""} {
+            set increasing [expr {$step % 2 == 0}]
+        } else {
+            set increasing [expr {(($columns - 1 - $step) % 2 == 0) == $last_increasing}]
+        }
+        set direction [expr {$increasing ? "-increasing" : "-decreasing"}]
         foreach entry [lsort -integer $direction -index 2 $slice] {
             lappend order [lindex $entry 0]
         }
+        incr step
     }
     return $order
-}
-
-# CHAIN TAILS
-# With SCAN_TAIL_POINT set (x and y in um), each clock's chains end on the flops of that clock nearest
-# the point, one a chain, taken out of their own parts. The top sets it where its scan_out pins stand:
-# a chain that ends in its own part ends up to 400 um from its pin, and scan_out keeps the update
-# ports' 450 ps budget in both modes. Synchroniser first stages are never taken.
-proc chain_tails {flops point count dbu sync_paths} {
-    lassign $point point_x point_y
-    set ranked {}
-    foreach entry $flops {
-        lassign $entry inst x y
-        if {[sync_first_stage $inst $sync_paths]} continue
-        lappend ranked [list $inst [expr {abs($x / double($dbu) - $point_x) + abs($y / double($dbu) - $point_y)}]]
-    }
-    # West to east, as the parts go.
-    set nearest [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]]
-    set placed [lmap entry $nearest {list [lindex $entry 0] [lindex [[lindex $entry 0] getLocation] 0]}]
-    return [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
 }
 
 set tail_point ""
@@ -164,16 +167,6 @@ dict for {clock chains} $groups {
     if {$total < 2 * $count} {
         error "scan_stitch: only $total scan flops on '$clock' for $count chains"
     }
-    set tails {}
-    if {$tail_point ne ""} {
-        set tails [chain_tails $flops $tail_point $count $dbu $sync_paths]
-        set kept {}
-        foreach entry $flops {
-            if {[lindex $entry 0] ni $tails} { lappend kept $entry }
-        }
-        set flops $kept
-        set total [llength $flops]
-    }
 
     # Parts go west to east, so they follow the chain starts where those are known.
     set starts {}
@@ -186,11 +179,8 @@ dict for {clock chains} $groups {
 
     for {set index 0} {$index < $count} {incr index} {
         set part [lrange $flops [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-        set order [serpentine $part $columns_per_chain]
+        set order [serpentine $part $columns_per_chain $tail_point $dbu]
         set chain [lindex $chains $index]
-        if {[llength $tails] > 0} {
-            lappend order [lindex $tails $index]
-        }
 
         # Move a synchroniser first stage away from the chain end.
         set end [expr {[llength $order] - 1}]

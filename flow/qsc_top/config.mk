@@ -59,9 +59,10 @@ export PDN_TCL := $(call mirror,$(FLOW_DIR)/top_pdn.tcl,$(INPUTS_DIR)/top_pdn.tc
 # Chains 0 to 7 run through the slices in the RTL and go on through a share of the top's clk_core
 # flops each. Chain 8 takes the clk_cfg flops alone.
 export SCAN_CLOCK_CHAINS = clk_core:0,1,2,3,4,5,6,7 clk_cfg:8
-# Every chain ends on a flop near the middle of the north edge, where the scan_out pins stand (x and y
-# in um). Ended in its own part, chain 7 ran 390 um to its pin and missed its budget by 74.9 ps after
-# placement (run 36's first placement).
+# Every chain ends at the end of its part nearest the middle of the north edge, where the scan_out pins
+# stand (x and y in um). Ended at the far end of its part, chain 7 ran 390 um to its pin and missed its
+# budget by 74.9 ps after placement. Ended on the flops nearest that point, six chains met in one spot
+# of the spine, fed over long scan hops, and global routing overflowed there (run 36).
 export SCAN_TAIL_POINT = 204 505
 # The spine's standard cells fill about 28% of it, and placement packs them into its centre at the
 # platform's density of 0.60. Spread at 0.40, they cost the link unit's gather of the slice queues
