@@ -1,7 +1,7 @@
 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails (in progress)
 =================================================================================
 
-The build folder was empty at the start (a new machine), so both levels are being built again by make from the committed files. This run carries two changes that the top must be laid out with: the AXI4-Lite port's closing under reset (RTL, commit a3b50c8) and the phase error of clk_cfg against clk_core (the top's SDC, commit 79f999e). It also carries the top ECO's margins for flat timing (commit 9174549) and, after the first placement, new scan chain tails at the top (commit 2a37ccb). The slice's RTL and constraints are unchanged. The run was not finished in this session: the figures below are those reached, and sign-off and flat timing were not run.
+The build folder was empty at the start (a new machine), so both levels are being built again by make from the committed files. This run carries two changes that the top must be laid out with: the AXI4-Lite port's closing under reset (RTL, commit a3b50c8) and the phase error of clk_cfg against clk_core (the top's SDC, commit 79f999e). It also carries the top ECO's margins for flat timing (commit 9174549) and, after the first placement, new scan chain tails at the top (commit 2a37ccb). The slice's RTL and constraints are unchanged. The top was placed three times in this run, each time with another scan chain tail rule. The run was not finished in this session: the figures below are those reached, and sign-off and flat timing were not run.
 
 Changes
 -------
@@ -9,7 +9,7 @@ Changes
 - RTL: the AXI4-Lite readies are cleared by the synchronized resets themselves, and the statistics counters, the BIST controller and the configuration copy take the core reset from a copy register one clk_core edge later (``ctl_rst_n``), as the slices do. The port is then closed at every clk_cfg edge after the logic behind it has taken its reset, with either phase of clk_cfg. Reopening is unchanged. Reason: the port took transfers at the clk_cfg edges on clk_core edges 3 and 5 (4 and 6 with the other phase) after rst_core_n fell, and at clk_cfg edges 1 to 4 after rst_cfg_n fell. With a readies gate after the registers, the path from the core reset register to the cfg_* outputs would have had no time left in the outputs' 1.0 ns budget, so the gate acts on the ready registers' inputs.
 - SDC: clk_cfg may reach its pin 50 ps before or after its clk_core edge. The crossings carry it in both modes as uncertainty between the two clocks (80 ps setup, 58 ps hold, each clock's own 30 and 8 ps included).
 - Top ECO (flow/top_eco.tcl): scan_out[0..7] repaired against a budget 20 ps tighter, and hold on paths out of the slices repaired with their views' early delays 4% lower (run 35's flat timing causes). Not yet run.
-- Top scan stitch (flow/scan_stitch.tcl with SCAN_TAIL_POINT in the top's configuration): every chain ends on one of the flops of its clock nearest the middle of the north edge, where the scan_out pins stand. The slice does not set SCAN_TAIL_POINT and is stitched as before.
+- Top scan stitch (flow/scan_stitch.tcl with SCAN_TAIL_POINT in the top's configuration, commit 5035509): each chain ends at the end of its own part nearest the middle of the north edge, where the scan_out pins stand. Its columns run towards that point and the last one ends north. The slice does not set SCAN_TAIL_POINT and is stitched as before. (Commit 2a37ccb, the second placement below, ended every chain on the flops nearest that point instead.)
 - Bench: test=resets goes on with reset_ports, which samples the readies at every clk_cfg edge from each reset's assertion to the first transfer after release (both clk_cfg phases, least and longer lengths), and test=hits goes on with slice_hits, which feeds slices 0 to 3 from their own ports with alternating banks and prints FIGURE slice_hit_updates_per_cycle. The sign-off command allows at most 12 bench runs, so neither is a run of its own.
 
 Function
@@ -26,19 +26,21 @@ test=reset_ports on the RTL before commit a3b50c8 fails at 8 edges (rst_core_n: 
 Slice
 -----
 
-Base flow (``make slice-final``, 8 threads): final report -36.08 ps, TNS -1,206.42 ps, as in run 35. It took 9,304 s in the flow's stage total on this machine, against 80 minutes in run 35. The ECO, its threshold round, views and sign-off were running at the end of the session, at a lower priority than the top.
+Base flow (``make slice-final``, 8 threads): final report -36.08 ps, TNS -1,206.42 ps, as in run 35. It took 9,304 s in the flow's stage total on this machine, against 80 minutes in run 35. The ECO and its threshold round (at a lower priority than the top) repeat run 35: 84 threshold swaps, final report +5.19 ps. The views were written, and sign-off was running at the end of the session (15 checks passed so far, among them slack, lvs, equiv and routing).
 
 Top
 ---
 
 First placement, chains stitched as in run 35: setup -74.89 ps at scan_out[7] after detailed placement (ideal clocks), run 33: -6.2. Chain 7 ended in its own part on u_return_path.g_slice[7].middle_data[14] at (372.8, 243.3), 390 um from its pin at (243.7, 505.4), behind 10 wire buffers (595 ps). Chains 0 and 3 ended 370 and 380 um from theirs. The parts are cut by flop count and the netlist changed, so the tails differ from run 35's (chain 0 ended on u_return_path.g_slice[4].middle_data[36] there). No flop of the top stands nearer than about 229 um to a scan_out pin.
 
-Placement again with the new tails: chain tails at u_return_path.g_slice[1] queue entries, u_bist_controller.fail_seen[2] and u_link_unit.pick_head[198] on clk_core, and u_axi_regs.cfg_rdata[2] on clk_cfg. Setup after detailed placement +24.0 ps, TNS 0. After the tree and its repair: setup +0.4 ps in the repair's own reading; hold repair stopped at its buffer limit (RSZ-0060, 5,949 buffers, -69.9 ps at u_crossbar.slice_data[287]/SI), as in runs 31 and 32 (row top_scan_hold). Of those buffers, about 110 serve the crossings between clk_cfg and clk_core.
+Second placement, every chain ended on one of the flops nearest the middle of the north edge (commit 2a37ccb): chain tails at u_return_path.g_slice[1] queue entries, u_bist_controller.fail_seen[2] and u_link_unit.pick_head[198] on clk_core, and u_axi_regs.cfg_rdata[2] on clk_cfg. Setup after detailed placement +24.0 ps, TNS 0. After the tree and its repair: setup +0.4 ps in the repair's own reading; hold repair stopped at its buffer limit (RSZ-0060, 5,949 buffers, -69.9 ps at u_crossbar.slice_data[287]/SI), as in runs 31 and 32 (row top_scan_hold). Of those buffers, about 110 serve the crossings between clk_cfg and clk_core.
 
 .. image:: img/qsc_top_place_36.png
    :width: 240
 
-Global routing did not converge in the session: after 30 extra rounds it still had overflow, dropped the non-default rule of one clock net and began 30 more, with total overflow of 304, 236 and 270 after 5, 10 and 15 of them. The overflow is horizontal and lies in the spine between x = 150 and 180 um (y = 220 to 280 um), where the spine's cells are densest (about 4,300 cells, 420 to 700 of them hold buffers, in each 20 um column). The cause was not found: the clock crossings' hold buffers are about 125 of the 800 hold buffers in that box, and runs 31 and 32 reached global routing without overflow.
+Global routing did not converge in the session: after 30 extra rounds it still had overflow, dropped the non-default rule of one clock net and began 30 more, with total overflow of 304, 236 and 270 after 5, 10 and 15 of them. The overflow is horizontal and lies in the spine between x = 150 and 180 um (y = 220 to 280 um), where the spine's cells are densest (about 4,300 cells, 420 to 700 of them hold buffers, in each 20 um column). The cause was not found: the clock crossings' hold buffers are about 125 of the 800 hold buffers in that box, and runs 31 and 32 reached global routing without overflow. Six of the nine chain tails stood within 10 um of each other at x = 169 to 177 um, y = 262 to 272 um, inside that box, and their scan inputs came over long hops from the parts' far ends (from x = 100, 156, 227 and 342 um), so the run was stopped after 20 rounds of the second set and the top placed again.
+
+Third placement, each chain ended at the end of its own part nearest that point (commit 5035509): setup +19.9 ps after detailed placement, TNS 0. The tails are spread from x = 108 to 364 um along the spine's north side, each fed from its neighbour in the same column, 6 to 9 buffers from its pin. After the tree: setup +0.8 ps in the repair's own reading, and the hold repair ended with every endpoint at its 15 ps margin with 2,589 buffers, where the second placement's and runs 31 to 35's stopped at the buffer limit. Global routing began as the session ended.
 
 Not done
 --------

@@ -435,12 +435,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - slice 60.1% of the core (55.4% after placement)
 
    * - 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails (in progress)
-     - 2a37ccb
-     - slice base GDS; top through the tree, global routing unfinished
-     - slice base -36.08 (final report); top -74.89 after placement with run 35's stitch (scan_out[7]), +24.0 with the new tails, +0.4 after the tree's repair
+     - 5035509
+     - slice threshold round; top placed three times, global routing of the second stopped
+     - slice base -36.08, threshold round +5.19 (final reports); top after placement: -74.89 with run 35's stitch (scan_out[7]), +24.0 with tails at the north centre (+0.4 after the tree), +19.9 with tails at the parts' inner ends
      - slice -1,206.42; top 0 after placement
      - top tree's repair stopped at its buffer limit, -69.9
-     - top: overflow in the spine (x 150 to 180 um) after 45 extra rounds
+     - top, second placement: overflow in the spine (x 150 to 180 um) after 50 extra rounds
      - 
      - 
      - 
