@@ -3,6 +3,7 @@ qsc_slice,bench_epoch_hit_latency_max_cycles,10
 qsc_slice,bench_epoch_hit_updates_per_cycle,4
 qsc_slice,bench_hit_latency_max_cycles,10
 qsc_slice,bench_hit_updates_per_cycle,4
+qsc_slice,bench_slice_hit_updates_per_cycle,0.99217
 qsc_slice,bench_workload_from_ns,1176
 qsc_slice,bench_workload_link_messages_per_cycle,0.903
 qsc_slice,bench_workload_to_ns,3276
