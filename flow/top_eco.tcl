@@ -255,7 +255,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal -skip
 # u_return_path.g_slice[7].middle_data[16]: -0.3 ps flat at FF, 8 ps or more through the view, run 35).
 set slice_cells [get_lib_cells */qsc_slice]
 set_timing_derate -early -cell_delay [expr {0.96 * 0.95 / 1.05}] $slice_cells
+# The RVT hold cells HB1xp67 to HB4xp67 serve this repair as they serve the tree's (top_post_cts.tcl).
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use $hold_cells
 set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] $slice_cells
 set_output_delay {*}$core_reference -max 450 $scan_outputs
 set locked {}

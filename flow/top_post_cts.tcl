@@ -42,9 +42,24 @@ foreach pin [get_pins */SI] {
 }
 puts "top_post_cts: $isolated scan inputs on buffers of their own"
 estimate_parasitics -placement
+# HOLD DELAY CELLS
+# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67 among them, so the repair
+# built hold delay from BUFx2 alone: 10,564 of them in run 36 (third placement), about 9,000 on scan
+# inputs, 2,057 in the spine between x = 140 and 180 um, where global routing then overflowed
+# (horizontal, total 3,400 to 5,500 over rounds 5 to 20). At FF an HB4xp67_R gives 35 ps for 0.102 um2
+# and a BUFx2_R 14 ps for 0.073, so the same delay takes about half the cells. The RVT hold cells are
+# free for this repair only, and barred again after it.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 12 -verbose} message]} {
     puts "top_post_cts: hold repair stopped: $message"
 }
+set_dont_use $hold_cells
+set hold_counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { dict incr hold_counts [[$inst getMaster] getName] }
+}
+puts "top_post_cts: hold cells by master: $hold_counts"
 detailed_placement
 global_connect
 check_placement -verbose
