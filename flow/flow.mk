@@ -213,6 +213,7 @@ slice_result_views_digest = $(shell mkdir -p $(FLOW_REPO)/build/flow/eco_inputs 
     { [ -f $$file ] && [ "$$(cat $$file)" = "$$digest" ] || echo "$$digest" > $$file; } && echo $$file)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
+    $(call eco_input,flow/top_channel_buffers.tcl) \
     $(call eco_input,constraints/qsc_top.sdc) $(slice_result_views_digest)
 	mkdir -p $(TOP_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done

@@ -262,6 +262,9 @@ repair_timing -hold -hold_margin 10 -verbose
 set_dont_use $hold_cells
 set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] $slice_cells
 set_output_delay {*}$core_reference -max 450 $scan_outputs
+# Repair buffers that step from one channel to another over a slice go back into one channel.
+source [file join [file dirname [info script]] top_channel_buffers.tcl]
+set moved [concat $moved [channel_buffers_align]]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -112,6 +112,7 @@ export SLEW_MARGIN = 20
 # ROUTING
 # Signals and clocks stay on M2 to M7 (MAX_ROUTING_LAYER above), under the M8 and M9 grid.
 export PRE_GLOBAL_ROUTE_TCL := $(call mirror,$(FLOW_DIR)/top_pre_grt.tcl,$(INPUTS_DIR)/top_pre_grt.tcl)
+CHANNEL_BUFFERS_TCL := $(call mirror,$(FLOW_DIR)/top_channel_buffers.tcl,$(INPUTS_DIR)/top_channel_buffers.tcl)
 export PRE_FINAL_REPORT_TCL := $(call mirror,$(FLOW_DIR)/top_final_rc.tcl,$(INPUTS_DIR)/top_final_rc.tcl)
 
 FLOORPLAN_STAGE_VARS += TOP_CHANNEL TOP_SPINE
@@ -119,7 +120,7 @@ PLACE_STAGE_VARS += SCAN_CLOCK_CHAINS SCAN_TAIL_POINT
 CTS_STAGE_VARS += CTS_ARGS SLICE_INSERTION_PS
 $(eval $(stage_rules))
 $(RESULTS_PATH)/4_1_cts.odb: $(TOP_CLOCK_TRUNK_TCL) $(TOP_CLOCK_LEAVES_TCL) $(TOP_CLOCK_REGROUP_TCL)
-$(RESULTS_PATH)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
+$(RESULTS_PATH)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(CHANNEL_BUFFERS_TCL)
 $(RESULTS_PATH)/3_1_place_gp_skip_io.odb: $(SCAN_STITCH_TCL)
 $(RESULTS_PATH)/3_3_place_gp.odb: $(CONNECT_SUPPLY_TCL) $(PORT_BUFFERS_TCL)
 
