@@ -42,7 +42,31 @@ Global routing did not converge in the session: after 30 extra rounds it still h
 
 Third placement, each chain ended at the end of its own part nearest that point (commit 5035509): setup +19.9 ps after detailed placement, TNS 0. The tails are spread from x = 108 to 364 um along the spine's north side, each fed from its neighbour in the same column, 6 to 9 buffers from its pin. After the tree: setup +0.8 ps in the repair's own reading, and the hold repair ended with every endpoint at its 15 ps margin with 2,589 buffers, where the second placement's and runs 31 to 35's stopped at the buffer limit. Global routing began as the session ended.
 
+Second session
+--------------
+
+The machine and its build folder were kept, so make went on from the stages that had completed. The top's tree stage of the third placement had been stopped in its final report at the end of the first session, and was run again.
+
+Slice sign-off (``signoff run signoff/qsc_slice.toml -j 6 --record``, at a lower priority beside the top's tree): SIGNOFF PASS qsc_slice, 28 checks passed, 4,126 s. Setup +5.19 ps, hold +5.35 ps, 67.85 mW, as in run 35. runs/signoff.csv now also holds the slice's figure bench_slice_hit_updates_per_cycle = 0.99217.
+
+Top, third placement, tree as before (BUFx2 hold cells): the hold repair met every endpoint at its margin, and placed 10,564 BUFx2_ASAP7_75t_R hold cells (the repair's own count reads 2,589). Global routing overflowed, all but a few horizontally: 4,199, 3,479, 3,424 and 5,487 units after 5, 10, 15 and 20 extra rounds, nearly all in the spine between x = 140 and 180 um. It was stopped. What the database and the congestion reports showed:
+
+- Of the hold cells and scan-input buffers, about 9,000 of 12,600 serve scan inputs (shift mode), 2,057 of them in the spine between x = 140 and 180 um. The crossings between clk_cfg and clk_core account for a few hundred at most.
+- About 1,700 nets cross the vertical cut at x = 145 to 160 um within the spine's height, against some 2,100 horizontal tracks there after the adjustments (M2 0.50, M4 to M7 0.25); 1,000 to 1,200 cross at x = 60 to 100 um and 800 to 900 at x = 300 to 340 um.
+- Four port nets (scan_out[0], scan_out[3], scan_in[1], cfg_araddr[2]) had wire buffers legalised into the channels on either side of a slice, such as wire1714 at x = 103 um and wire1713 at x = 200 um, at y = 406 to 437 um. No horizontal layer crosses a slice, so each of these nets overflowed in about 158 gcells of capacity 0 in every round. The router searches only near a net's pins, so it never took them round.
+
+Changes, each judged at global routing:
+
+- Commit bbe1ff4: the tree's hold repair, and the ECO's, may use the RVT hold cells HB1xp67 to HB4xp67. The tree was built again. Its hold repair placed 6,437 HB4xp67_ASAP7_75t_R and 1 BUFx2. It ended at -8.6 ps, TNS -24.9 ps, on u_axi_regs.cfg_rdata[1], a path from clk_core to clk_cfg whose setup is near its limit, and it was not stopped by the buffer limit. Setup after the tree's repair reads +0.8 ps, as before. Global routing with the old adjustments: 3,753 after 5 rounds, 3,262 after 10. Stopped.
+- Trials on the first tree: with M2 at 0.40, the overflow read 1,775 after 5 rounds. On the second tree, with M2 0.45 and M4 to M7 0.15 (a flow run), it read 993 and 820 after 5 and 10 rounds and 844 after 15. With M2 0.40 and M4 to M7 0.15 (a trial), it read 662 and 666. In each, 631 units were the four port nets.
+- Commit 591b4ef: those buffers go back into one channel before global routing (flow/top_channel_buffers.tcl; five moves, legalised within 0.5 um). Global routing keeps 40% of M2, 35% of M3 and 10% of M4 to M7. The overflow then read 11 after 5 rounds and 8 after 25, and global routing ended with no overflow (15 min 44 s, 743,698 um).
+
+.. image:: img/qsc_top_grt_36.png
+   :width: 240
+
+The repair after global routing ended with setup +20.3 ps and hold +5.0 ps by its own reading (24 setup buffers and 104 hold buffers). The stage's report, after the incremental routes, reads setup -94.05 ps, TNS -2,244 ps. The worst path runs through net13565, 94 um from the repair's rebuffer13575 (BUFx6f at x = 229 um) to _35728_ at x = 135 um, with 351 ps of slew. Detailed routing began at 04:29.
+
 Not done
 --------
 
-The top's routing, ECO, threshold round, views and sign-off; the slice's ECO chain and sign-off; flat timing. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
+The top's detailed routing, ECO, threshold round, views and sign-off; flat timing. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
