@@ -64,7 +64,7 @@ Changes, each judged at global routing:
 .. image:: img/qsc_top_grt_36.png
    :width: 240
 
-The repair after global routing ended with setup +20.3 ps and hold +5.0 ps by its own reading (24 setup buffers and 104 hold buffers). The stage's report, after the incremental routes, reads setup -94.05 ps, TNS -2,244 ps. The worst path runs through net13565, 94 um from the repair's rebuffer13575 (BUFx6f at x = 229 um) to _35728_ at x = 135 um, with 351 ps of slew. Detailed routing began at 04:29.
+The repair after global routing ended with setup +20.3 ps and hold +5.0 ps by its own reading (24 setup buffers and 104 hold buffers). The stage's report, after the incremental routes, reads setup -94.05 ps, TNS -2,244 ps. The worst path runs through net13565, 94 um from the repair's rebuffer13575 (BUFx6f at x = 229 um) to _35728_ at x = 135 um, with 351 ps of slew. Detailed routing began at 04:29 (14 threads). It read 21,568, 5,640, 4,738 and 812 violations after iterations 0 to 3 (run 35: 16,632, 2,627 and 1,986 after 0 to 2), and was in iteration 4 at the landing (580 at 60% of it). The chain then runs the base flow's final stage, the ECO, the threshold round, the views, the bump points, the top's sign-off and flat timing (make top-final, top-eco-vt, top-views, top-bumps), which resume from the last stage written.
 
 Not done
 --------

@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow, and detailed routing was running at the session's end (runs/36_axi_reset_cfg_phase.rst). The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
+Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow, and detailed routing was in its fifth iteration at the session's end, 812 violations after the fourth (runs/36_axi_reset_cfg_phase.rst). The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
