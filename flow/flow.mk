@@ -195,9 +195,10 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) finish
 
-# ECO on the routed top, as the variant eco, timed with the routed slice's views: the routed database,
-# its SDC and SPEF are copied in, flow/top_eco.tcl writes 6_1_fill, and the flow's final report and
-# GDS steps follow.
+# ECO on the routed top, as the variant eco, timed with the routed slice's views, in three stages, each
+# started again only when its own inputs change: the routed database, its SDC and SPEF are copied in
+# and flow/top_eco.tcl repairs and routes globally (6_eco_grt); flow/top_eco_route.tcl routes every
+# net (6_1_fill); the flow's final report and GDS steps follow.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
 top-eco: top-final
@@ -212,13 +213,18 @@ slice_result_views_digest = $(shell mkdir -p $(FLOW_REPO)/build/flow/eco_inputs 
     file=$(FLOW_REPO)/build/flow/eco_inputs/slice_result_views.md5 && \
     { [ -f $$file ] && [ "$$(cat $$file)" = "$$digest" ] || echo "$$digest" > $$file; } && echo $$file)
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
+$(TOP_ECO_RESULTS)/6_eco_grt.odb: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
     $(call eco_input,flow/top_channel_buffers.tcl) \
     $(call eco_input,constraints/qsc_top.sdc) $(slice_result_views_digest)
 	mkdir -p $(TOP_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_grt.odb $(call eco_input,flow/top_eco_route.tcl)
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 # Threshold round and grid on the ECO's routed layout, as the variant eco_vt (flow/top_eco_vt.tcl):

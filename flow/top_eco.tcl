@@ -2,8 +2,9 @@
 # Starts from the routed top with its extracted parasitics and the slice's result views, mends slew,
 # setup and hold, and then routes every net again from the global routes, as the slice's ECO does
 # (run 21): routing only the touched nets stopped the slice's ECO four times on an untouched pin
-# (DRT-1231). The result is 6_1_fill of the variant eco, which the flow's final report and GDS steps
-# then take as usual; 6_eco_repair.odb holds the state before routing.
+# (DRT-1231). The result is 6_eco_grt of the variant eco, with global routes and no signal wires;
+# flow/top_eco_route.tcl routes it to 6_1_fill, which the flow's final report and GDS steps then take
+# as usual. 6_eco_repair.odb holds the state before global routing.
 #
 # The SDC is the committed one, sourced afresh on the routed tree, not the one that the routed stage
 # wrote: that one keeps the reference pins of the port budgets as chosen when the tree was built
@@ -303,13 +304,10 @@ foreach inst [$block getInsts] {
 puts "top_eco: $changed cells new, resized or moved, $rerouted wires removed"
 
 # ROUTING
+# The changed nets' global routes are made here, in the session that started the incremental global
+# routing; detailed routing is a stage of its own (flow/top_eco_route.tcl) on the database written
+# below, which holds the global routes and no signal wires. On this machine detailed routing of the
+# top takes over three hours (run 36), so a stopped routing starts again from here, not from the repair.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_state "after routing, global-route parasitics"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc

@@ -55,7 +55,7 @@ On the machine of run 36 (15 cores at 2.0 GHz) the slice took 9,304 s (2 h 35 mi
 | `make slice-eco-vt` | the threshold round on the ECO's layout (variant `eco_vt`, the slice's result): setup and slew by threshold swaps alone, no wire changed |
 | `make slice-views` | the slice's views (LEF, Liberty at three corners; `slice-sdc` one SDC a mode), each corner in a session of its own, installed only when their content changes |
 | `make top-final` | the top to GDS, on the routed slice's views, 14 threads |
-| `make top-eco` | the ECO on the routed top (variant `eco`), timed with the slice's result views: slew, setup and hold, then every net routed again |
+| `make top-eco` | the ECO on the routed top (variant `eco`), timed with the slice's result views: slew, setup and hold and the changed nets' global routes (`6_eco_grt`), then every net routed again in a stage of its own (`6_1_fill`) |
 | `make top-eco-vt` | the threshold round and grid on the ECO's layout (variant `eco_vt`, the top's result): setup by threshold swaps, M8 and M9 drawn again and an M7 strap of each net over each slice's centre, no signal wire changed |
 | `make top-bumps` | the bump source points of the top's sign-off configuration, from the M9 straps of the top's result |
 | `make top-views` | the top's views from the top's result |
