@@ -66,7 +66,16 @@ Changes, each judged at global routing:
 
 The repair after global routing ended with setup +20.3 ps and hold +5.0 ps by its own reading (24 setup buffers and 104 hold buffers). The stage's report, after the incremental routes, reads setup -94.05 ps, TNS -2,244 ps. The worst path runs through net13565, 94 um from the repair's rebuffer13575 (BUFx6f at x = 229 um) to _35728_ at x = 135 um, with 351 ps of slew. Detailed routing began at 04:29 (14 threads). It read 21,568, 5,640, 4,738 and 812 violations after iterations 0 to 3 (run 35: 16,632, 2,627 and 1,986 after 0 to 2), and was in iteration 4 at the landing (580 at 60% of it). The chain then runs the base flow's final stage, the ECO, the threshold round, the views, the bump points, the top's sign-off and flat timing (make top-final, top-eco-vt, top-views, top-bumps), which resume from the last stage written.
 
+Third session
+-------------
+
+The checkout was new and the build folder was kept. Each committed file's date was set to that of its last commit, and ``make -n`` then showed only the top's detailed routing and the stages after it to run. Detailed routing of the third placement was started again from 5_1_grt, since the last session's run had been stopped in its fifth iteration. On 14 threads it repeated that run's counts and went on: 21,568, 5,640, 4,738, 812, 406, 213, 129, 61, 32, 32, 12, 10, 10, 2, 2, 1, 1, 1, 1, 1 and 1 violations after iterations 0 to 20. Iterations 0 to 3 took 34, 54, 28 and 22 minutes, and each one from the eighth on took 2 to 15 minutes on about one thread. The violations left from the tenth iteration on lie in one spot of the spine, at x = 156 to 168 um and y = 235 to 238 um. They involve the clock net clknet_0_u_return_path.g_slice[5].u_queue.g_entry[6].gated_clk, scan_enable_1_17 and the rails, and the last one is an M3 spacing between VSS and scan_enable_1_17 at (159.11, 237.60) (5_route_drc.rpt-15). The ECO routes every net again from the global routes, so the base layout's violations do not pass into the result.
+
+Commit eb2b894 splits the top's ECO into three stages: the repair and the changed nets' global routes (flow/top_eco.tcl, which writes 6_eco_grt with the global routes and no signal wires), detailed routing of every net (flow/top_eco_route.tcl, which writes 6_1_fill), and the final report and GDS. The ECO's detailed routing is as long as the base flow's, over three hours on this machine, so a routing stopped at a session's end now starts again from the global routes, not from the repair. The router's call is unchanged. The route stage's loading of a globally routed database, with its check for global routes, was tried on this run's 5_1_grt.
+
+flow/top_eco.tcl up to its repair, with the routing commands taken out, ran on 5_1_grt with placement parasitics in place of the extracted ones, as a check for Tcl errors in the lines added since run 35. It ended without an error: 15 port registers moved to another leaf, the scan_out budget set to 470 ps and back to 450, the slice early derate changed and restored, the HB cells allowed and barred again, and no buffer moved by channel_buffers_align. Its slacks come from placement parasitics and are not recorded as results.
+
 Not done
 --------
 
-The top's detailed routing, ECO, threshold round, views and sign-off; flat timing. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
+The end of the top's detailed routing, which was in iteration 21 with one violation when this record was written; the base flow's final report; the ECO, the threshold round, the views and the top's sign-off; flat timing. The chain in the build folder goes on with them (make top-final, top-eco-vt, top-views, top-bumps, the top's sign-off with --record, make flat-timing in both modes at both corners). The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.

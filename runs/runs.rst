@@ -434,14 +434,15 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
      - slice 33,530; top 48,005 (SLVT 6.9%)
      - slice 60.1% of the core (55.4% after placement)
 
-   * - 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails, hold cells and global routing resources (in progress)
-     - 591b4ef
-     - slice sign-off with --record (SIGNOFF PASS); top placed three times, the third to detailed routing
+   * - 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails, hold cells, global routing resources, ECO in three stages (in progress)
+     - 591b4ef; eb2b894
+     - qsc_slice and qsc_top
+     - slice sign-off with --record (SIGNOFF PASS); top placed three times, the third to detailed routing (one violation left after iteration 16 at this record)
      - slice base -36.08, threshold round +5.19 (final reports), sign-off +5.19; top after placement: -74.89 with run 35's stitch (scan_out[7]), +24.0 with tails at the north centre (+0.4 after the tree), +19.9 with tails at the parts' inner ends; after global routing -94.05 (stage report)
      - slice -1,206.42; top 0 after placement, -2,244 after global routing
      - slice +5.35 (sign-off); top tree with HB4xp67 hold cells -8.6 (u_axi_regs.cfg_rdata[1]), after global routing +5.0 in the repair's reading
      - top: second placement 270 after 45 rounds, third 5,487 after 20 (BUFx2 hold cells) and 3,262 after 10 (HB4xp67), then 0 with the channel buffers moved and M2 0.40, M4 to M7 0.10
-     - 
+     - slice: sign-off passes; top detailed routing 21,568, 5,640, 4,738, 812, 406 ... 10, 2, 2, 1, 1 after iterations 0 to 16
      - 
      - 
 
