@@ -69,7 +69,14 @@ The repair after global routing ended with setup +20.3 ps and hold +5.0 ps by it
 Third session
 -------------
 
-The checkout was new and the build folder was kept. Each committed file's date was set to that of its last commit, and ``make -n`` then showed only the top's detailed routing and the stages after it to run. Detailed routing of the third placement was started again from 5_1_grt, since the last session's run had been stopped in its fifth iteration. On 14 threads it repeated that run's counts and went on: 21,568, 5,640, 4,738, 812, 406, 213, 129, 61, 32, 32, 12, 10, 10, 2, 2, 1, 1, 1, 1, 1 and 1 violations after iterations 0 to 20. Iterations 0 to 3 took 34, 54, 28 and 22 minutes, and each one from the eighth on took 2 to 15 minutes on about one thread. The violations left from the tenth iteration on lie in one spot of the spine, at x = 156 to 168 um and y = 235 to 238 um. They involve the clock net clknet_0_u_return_path.g_slice[5].u_queue.g_entry[6].gated_clk, scan_enable_1_17 and the rails, and the last one is an M3 spacing between VSS and scan_enable_1_17 at (159.11, 237.60) (5_route_drc.rpt-15). The ECO routes every net again from the global routes, so the base layout's violations do not pass into the result.
+The checkout was new and the build folder was kept. Each committed file's date was set to that of its last commit, and ``make -n`` then showed only the top's detailed routing and the stages after it to run. Detailed routing of the third placement was started again from 5_1_grt, since the last session's run had been stopped in its fifth iteration. On 14 threads it repeated that run's counts and went on to none: 21,568, 5,640, 4,738, 812, 406, 213, 129, 61, 32, 32, 12, 10, 10, 2, 2, 1, 1, 1, 1, 1, 1 and 0 violations after iterations 0 to 21, 17,275 s (4 h 48 min) in all, 651,747 um of wire. Iterations 0 to 3 took 34, 54, 28 and 22 minutes, and each one from the eighth on took 2 to 15 minutes on about one thread. From the tenth iteration on, the violations left lay in one spot of the spine, at x = 156 to 168 um and y = 235 to 238 um, on the clock net clknet_0_u_return_path.g_slice[5].u_queue.g_entry[6].gated_clk, scan_enable_1_17 and the rails. The last of them, an M3 spacing between VSS and scan_enable_1_17 at (159.11, 237.60) (5_route_drc.rpt-15), held for six iterations.
+
+The base flow's final report (6_finish.rpt, on its own extraction) reads setup -95.94 ps, TNS -1,664.42 ps; its final stage took 373 s. The base layout:
+
+.. image:: img/qsc_top_base_route_36.png
+   :width: 240
+
+The ECO (``make top-eco-vt``, its first stage) read -95.9 ps setup, -1.4 ps hold and TNS -1,664.6 ps before its repair, on the base layout's extracted parasitics. It moved 3 port registers to another leaf. It mended 187 slew violations (242 buffers, 4 resized), setup on 65 endpoints (11 buffers, 32 cells resized, 20 of them by threshold) and hold on 130 endpoints (135 hold buffers; the repair reports that not every hold check reached its 10 ps margin). channel_buffers_align moved no buffer. After the repair, before routing: setup +11.5 ps, hold +9.8 ps, TNS 0, by the ECO's own reading; 421 cells new, resized or moved, and 43,495 wires removed for routing again.
 
 Commit eb2b894 splits the top's ECO into three stages: the repair and the changed nets' global routes (flow/top_eco.tcl, which writes 6_eco_grt with the global routes and no signal wires), detailed routing of every net (flow/top_eco_route.tcl, which writes 6_1_fill), and the final report and GDS. The ECO's detailed routing is as long as the base flow's, over three hours on this machine, so a routing stopped at a session's end now starts again from the global routes, not from the repair. The router's call is unchanged. The route stage's loading of a globally routed database, with its check for global routes, was tried on this run's 5_1_grt.
 
@@ -78,4 +85,4 @@ flow/top_eco.tcl up to its repair, with the routing commands taken out, ran on 5
 Not done
 --------
 
-The end of the top's detailed routing, which was in iteration 21 with one violation when this record was written; the base flow's final report; the ECO, the threshold round, the views and the top's sign-off; flat timing. The chain in the build folder goes on with them (make top-final, top-eco-vt, top-views, top-bumps, the top's sign-off with --record, make flat-timing in both modes at both corners). The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
+The ECO's first stage was in its global routing when this record was written. Its detailed routing would take about as long as the base flow's, 4 h 48 min here, and could not end before the session's end. So the chain is stopped once 6_eco_grt is written. In its place, a trial in a folder outside the build's flow runs the same repair and then routes only the nets of the changed cells, keeping the base layout's wires of every other net. The slice's ECO stopped that way on DRT-1231 in runs 17 and 21, and this trial is there to find whether the top's does. Its outcome had not been read when this record was written. Still to run: the ECO's detailed routing (flow/top_eco_route.tcl, from 6_eco_grt) and final report, the threshold round, the views, the bump points, the top's sign-off with --record, and make flat-timing in both modes at both corners. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
