@@ -195,10 +195,11 @@ top-route: top-cts
 top-final: top-route
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) finish
 
-# ECO on the routed top, as the variant eco, timed with the routed slice's views, in three stages, each
+# ECO on the routed top, as the variant eco, timed with the routed slice's views, in four stages, each
 # started again only when its own inputs change: the routed database, its SDC and SPEF are copied in
-# and flow/top_eco.tcl repairs and routes globally (6_eco_grt); flow/top_eco_route.tcl routes every
-# net (6_1_fill); the flow's final report and GDS steps follow.
+# and flow/top_eco.tcl repairs (6_eco_repair); flow/top_eco_grt.tcl routes every net globally, with the
+# base flow's routing resources (6_eco_grt); flow/top_eco_route.tcl routes every net in detail
+# (6_1_fill); the flow's final report and GDS steps follow.
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/qsc_top/eco
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco SLICE_VIEWS=$(SLICE_RESULT_VIEW_DIR)
 top-eco: top-final
@@ -213,13 +214,17 @@ slice_result_views_digest = $(shell mkdir -p $(FLOW_REPO)/build/flow/eco_inputs 
     file=$(FLOW_REPO)/build/flow/eco_inputs/slice_result_views.md5 && \
     { [ -f $$file ] && [ "$$(cat $$file)" = "$$digest" ] || echo "$$digest" > $$file; } && echo $$file)
 
-$(TOP_ECO_RESULTS)/6_eco_grt.odb: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
+$(TOP_ECO_RESULTS)/6_eco_repair.odb: $(TOP_RESULTS)/6_final.odb $(call eco_input,flow/top_eco.tcl) \
     $(call eco_input,flow/top_channel_buffers.tcl) \
     $(call eco_input,constraints/qsc_top.sdc) $(slice_result_views_digest)
 	mkdir -p $(TOP_ECO_RESULTS)
 	for ext in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$ext $(TOP_ECO_RESULTS)/6_eco_start.$$ext || exit 1; done
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+$(TOP_ECO_RESULTS)/6_eco_grt.odb: $(TOP_ECO_RESULTS)/6_eco_repair.odb $(call eco_input,flow/top_eco_grt.tcl) \
+    $(call eco_input,flow/top_pre_grt.tcl) $(call eco_input,flow/top_channel_buffers.tcl)
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_grt.tcl RUN_LOG_NAME_STEM=6_eco_grt run
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_eco_grt.odb $(call eco_input,flow/top_eco_route.tcl)
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(FLOW_REPO)/flow/top_eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run

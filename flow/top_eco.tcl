@@ -1,10 +1,10 @@
 # TOP ECO ON THE ROUTED DATABASE
-# Starts from the routed top with its extracted parasitics and the slice's result views, mends slew,
-# setup and hold, and then routes every net again from the global routes, as the slice's ECO does
-# (run 21): routing only the touched nets stopped the slice's ECO four times on an untouched pin
-# (DRT-1231). The result is 6_eco_grt of the variant eco, with global routes and no signal wires;
-# flow/top_eco_route.tcl routes it to 6_1_fill, which the flow's final report and GDS steps then take
-# as usual. 6_eco_repair.odb holds the state before global routing.
+# Starts from the routed top with its extracted parasitics and the slice's result views, and mends
+# slew, setup and hold. The result is 6_eco_repair of the variant eco, placed and still holding the
+# base layout's wires. Every net is then routed again: flow/top_eco_grt.tcl routes it globally from
+# scratch (6_eco_grt) and flow/top_eco_route.tcl in detail (6_1_fill), which the flow's final report
+# and GDS steps then take as usual. Routing only the touched nets stopped the slice's ECO four times
+# on an untouched pin (DRT-1231, runs 17 and 21).
 #
 # The SDC is the committed one, sourced afresh on the routed tree, not the one that the routed stage
 # wrote: that one keeps the reference pins of the port budgets as chosen when the tree was built
@@ -26,7 +26,6 @@ set block [ord::get_db_block]
 # the SDC, whose output loads are timed wrongly until the parasitics are read again. (Estimated
 # before the SDC and read on both sides of it, the parasitics stopped repair_design: EST-0104.)
 remove_fillers
-global_route -start_incremental
 proc read_parasitics {} {
     read_spef -corner slow $::env(RESULTS_DIR)/6_eco_start.spef
     read_spef -corner fast $::env(RESULTS_DIR)/6_eco_start.spef
@@ -282,18 +281,6 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 report_state "after repair, before routing"
 
-orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
-
-# NETS TO ROUTE AGAIN: all of them, from the global routes.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -301,13 +288,6 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "top_eco: $changed cells new, resized or moved, $rerouted wires removed"
-
-# ROUTING
-# The changed nets' global routes are made here, in the session that started the incremental global
-# routing; detailed routing is a stage of its own (flow/top_eco_route.tcl) on the database written
-# below, which holds the global routes and no signal wires. On this machine detailed routing of the
-# top takes over three hours (run 36), so a stopped routing starts again from here, not from the repair.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco_grt.sdc
+puts "top_eco: $changed cells new, resized or moved"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_repair.sdc

@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in three stages, so that its detailed routing, as long as the base flow's on this machine, starts again from the ECO's global routes when it is stopped (commit eb2b894). The ECO's routing, the threshold round, the views and the top's sign-off have not run. The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
+Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in four stages: repair, global routing, detailed routing, final report and GDS, so that a routing stopped at a session's end starts again from the stage before it (commit eb2b894). Its global routing is the base flow's own, from scratch and with the same routing resources: the incremental global routing that the ECO used up to run 36 did not end in about three hours on this placement. The ECO's routing, the threshold round, the views and the top's sign-off have not run. The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -55,7 +55,7 @@ On the machine of run 36 (15 cores at 2.0 GHz) the slice took 9,304 s (2 h 35 mi
 | `make slice-eco-vt` | the threshold round on the ECO's layout (variant `eco_vt`, the slice's result): setup and slew by threshold swaps alone, no wire changed |
 | `make slice-views` | the slice's views (LEF, Liberty at three corners; `slice-sdc` one SDC a mode), each corner in a session of its own, installed only when their content changes |
 | `make top-final` | the top to GDS, on the routed slice's views, 14 threads |
-| `make top-eco` | the ECO on the routed top (variant `eco`), timed with the slice's result views: slew, setup and hold and the changed nets' global routes (`6_eco_grt`), then every net routed again in a stage of its own (`6_1_fill`) |
+| `make top-eco` | the ECO on the routed top (variant `eco`), timed with the slice's result views: slew, setup and hold (`6_eco_repair`), then every net routed again, globally with the base flow's routing resources (`6_eco_grt`) and in detail (`6_1_fill`), each in a stage of its own |
 | `make top-eco-vt` | the threshold round and grid on the ECO's layout (variant `eco_vt`, the top's result): setup by threshold swaps, M8 and M9 drawn again and an M7 strap of each net over each slice's centre, no signal wire changed |
 | `make top-bumps` | the bump source points of the top's sign-off configuration, from the M9 straps of the top's result |
 | `make top-views` | the top's views from the top's result |
