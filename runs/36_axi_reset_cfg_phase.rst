@@ -82,7 +82,14 @@ Commit eb2b894 splits the top's ECO into three stages: the repair and the change
 
 flow/top_eco.tcl up to its repair, with the routing commands taken out, ran on 5_1_grt with placement parasitics in place of the extracted ones, as a check for Tcl errors in the lines added since run 35. It ended without an error: 15 port registers moved to another leaf, the scan_out budget set to 470 ps and back to 450, the slice early derate changed and restored, the HB cells allowed and barred again, and no buffer moved by channel_buffers_align. Its slacks come from placement parasitics and are not recorded as results.
 
-Not done
---------
+At the landing the ECO's first stage was in its global routing, and so was a trial in a folder outside the build's flow that ran the same repair and then routed only the nets of the changed cells (382 wires removed), keeping the base layout's wires of every other net. A watcher was to stop the chain once 6_eco_grt was written, since the full detailed routing could not end before the session's end.
 
-The ECO's first stage was in its global routing when this record was written. Its detailed routing would take about as long as the base flow's, 4 h 48 min here, and could not end before the session's end. So the chain is stopped once 6_eco_grt is written. In its place, a trial in a folder outside the build's flow runs the same repair and then routes only the nets of the changed cells, keeping the base layout's wires of every other net. The slice's ECO stopped that way on DRT-1231 in runs 17 and 21, and this trial is there to find whether the top's does. Its outcome had not been read when this record was written. Still to run: the ECO's detailed routing (flow/top_eco_route.tcl, from 6_eco_grt) and final report, the threshold round, the views, the bump points, the top's sign-off with --record, and make flat-timing in both modes at both corners. The README's figures for the top remain those of runs 34 and 35, laid out from the RTL and constraints before this run.
+Fourth session
+--------------
+
+The checkout was new and the build folder was kept; each committed file's date was set to that of its last commit, and ``make -n top-eco`` showed only the ECO's stages to run. Neither global routing of the last session had ended. The ECO's log ends at its removal of the wires (13:29 UTC), the trial's at its second GRT-0273 warning (a clock net's non-default rule dropped to relieve congestion, 13:58), and neither wrote a database before the session's end at about 16:20. Both used global_route -end_incremental after -start_incremental on the routed database. The trial's detailed routing, and so the DRT-1231 question for the top, was never reached.
+
+Commit e727050 gives the ECO's global routing a stage of its own, flow/top_eco_grt.tcl: it loads the repair's result (6_eco_repair, now written with its SDC by flow/top_eco.tcl, which no longer starts an incremental global routing), removes every signal wire, sources flow/top_pre_grt.tcl for the base flow's routing resources (40% of M2, 35% of M3 and 10% of M4 to M7 kept free) and its channel buffer step, and then runs pin_access and the flow's global_route call (-congestion_iterations 30 -congestion_report_iter_step 5). The repair ran again from the committed files in 6 minutes with the same figures as before: 3 port registers moved, setup +11.5 ps, hold +9.8 ps, TNS 0 in its own reading, 421 cells new, resized or moved. The new stage removed 43,495 signal wires and moved no channel buffer. Its global routing (14 threads) took 11 extra rounds to remove overflow and ended with none, in 4 min 6 s (GRT-0303), with 738,099 um on 43,883 nets; M2 to M7 were 20.4, 18.6, 23.0, 7.7, 17.0 and 1.0% used. The same stage, run at 6 threads in a folder outside the build on the trial's repair result (the same repair), also ended with no overflow, in 3 min 57 s with 737,888 um.
+
+On that trial's global routes, with global-route parasitics (estimate_parasitics -global_routing, both corners loaded, one session): setup -2.1 ps (TNS -2.1 ps) on the enable of g_port[2].u_ingress.u_skid_gate.u_icg, the next endpoint +5.5 ps (u_crossbar.slice_data[211]); hold -4.8 ps at g_port[2].u_ingress.skid_data[35], then -3.5 ps at u_link_unit.fill_in_data[34] and -3.2 ps at the SI of u_return_path.g_port[2].u_output.out_data[21]. clk_cfg: setup +53.3 ps (cfg_rdata[10]), hold +6.0 ps (cfg_rdata[12]). The base flow read -94.05 ps at the same point. The ECO's detailed routing (flow/top_eco_route.tcl, 14 threads) began at 15:23 UTC.
+
