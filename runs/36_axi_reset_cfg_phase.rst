@@ -93,3 +93,11 @@ Commit e727050 gives the ECO's global routing a stage of its own, flow/top_eco_g
 
 On that trial's global routes, with global-route parasitics (estimate_parasitics -global_routing, both corners loaded, one session): setup -2.1 ps (TNS -2.1 ps) on the enable of g_port[2].u_ingress.u_skid_gate.u_icg, the next endpoint +5.5 ps (u_crossbar.slice_data[211]); hold -4.8 ps at g_port[2].u_ingress.skid_data[35], then -3.5 ps at u_link_unit.fill_in_data[34] and -3.2 ps at the SI of u_return_path.g_port[2].u_output.out_data[21]. clk_cfg: setup +53.3 ps (cfg_rdata[10]), hold +6.0 ps (cfg_rdata[12]). The base flow read -94.05 ps at the same point. The ECO's detailed routing (flow/top_eco_route.tcl, 14 threads) began at 15:23 UTC.
 
+The ECO's detailed routing ended with no violations after 14 iterations: 20,329, 5,171, 4,224, 606, 161, 44, 9, 6, 5, 5, 3, 3, 2 and 0 after iterations 0 to 13, in 3 h 47 min on 14 threads (the base flow's: 21,568 ... 0 after 22 iterations, 4 h 48 min), with 648,713 um of wire and 538,975 vias. Its final report (6_finish.rpt, the flow's own extraction, timed with the routed stage's SDC as the flow's final step does) reads setup -34.02 ps, TNS -218.95 ps, at the enable of u_return_path.g_port[2].u_output.u_skid_gate.u_icg from u_return_path.g_slice[7].u_queue.write_pointer[3]; hold -21.15 ps at the SI of u_crossbar.g_slice[0].credits[0] from g_port[2].u_ingress.out_data[17] through the repair's load_slew14697 (BUFx3, SLVT). The repair had read +11.5 ps and +9.8 ps before routing, on the base layout's parasitics for every net it did not change; every net has been routed again since.
+
+Threshold round (``make top-eco-vt``, its choosing and applying sessions on the committed SDC): before, setup -35.2 ps, hold -19.7 ps, TNS -285.1 ps. Four flops were made SLVT for slew. 41 endpoints stood under 8 ps of hold; 63 cells were slowed, which raised all 41, and 8 stayed under 8 ps. Two changes that were not threshold swaps (hold8562 and hold8624, HB4xp67 to BUFx4) were left out, and 94 threshold swaps were applied with every wire kept. After the swaps, in the choosing session: setup +5.1 ps, hold -12.8 ps, TNS 0. The round's final report (6_finish.rpt, routed stage's SDC) reads setup -8.81 ps, TNS -8.81 ps, on the input port upd2_req_data[18] into g_port[2].u_ingress.out_data[18], and hold -14.27 ps at u_crossbar.g_slice[0].credits[0]/SI as above; max slew slack +6.05 ps against 320 ps. The threshold round's layout:
+
+.. image:: img/qsc_top_eco_vt_36.png
+   :width: 240
+
+So the top does not meet hold after this ECO: the threshold round cannot raise a path of a flop and one buffer by 12 to 20 ps. Another hold round on the routed database is needed, with hold buffers on the endpoints left and only their nets routed again. A trial of that form (outside the build: repair_timing -hold with a 10 ps margin on the threshold round's layout, the changed cells' nets' wires removed, global_route -end_incremental -allow_congestion and detailed_route) was started beside the chain, so that the next session knows whether an incremental route ends on the top and how long it takes.

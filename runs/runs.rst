@@ -437,12 +437,12 @@ Each row is a run that decided something. Timing is at the slow corner (SS, 0.63
    * - 36 AXI4-Lite reset closing, clk_cfg phase error, scan chain tails, hold cells, global routing resources, ECO in stages, its global routing from scratch (in progress)
      - 591b4ef; eb2b894; e727050
      - qsc_slice and qsc_top
-     - slice sign-off with --record (SIGNOFF PASS); top placed three times, the third routed and through the ECO's repair and global routing
-     - slice base -36.08, threshold round +5.19 (final reports), sign-off +5.19; top after placement: -74.89 with run 35's stitch (scan_out[7]), +24.0 with tails at the north centre (+0.4 after the tree), +19.9 with tails at the parts' inner ends; after global routing -94.05 (stage report); base final report -95.94; ECO repair +11.5 in its own reading; ECO global routing -2.1 (global-route parasitics, trial copy)
-     - slice -1,206.42; top 0 after placement, -2,244 after global routing, -1,664.42 in the base final report
-     - slice +5.35 (sign-off); top tree with HB4xp67 hold cells -8.6 (u_axi_regs.cfg_rdata[1]), after global routing +5.0 in the repair's reading, ECO repair +9.8 in its own reading, ECO global routing -4.8 (global-route parasitics, trial copy)
+     - slice sign-off with --record (SIGNOFF PASS); top placed three times, the third routed, through the ECO (routed again, no violations) and its threshold round
+     - slice base -36.08, threshold round +5.19 (final reports), sign-off +5.19; top after placement: -74.89 with run 35's stitch (scan_out[7]), +24.0 with tails at the north centre (+0.4 after the tree), +19.9 with tails at the parts' inner ends; after global routing -94.05 (stage report); base final report -95.94; ECO repair +11.5 in its own reading; ECO global routing -2.1 (global-route parasitics, trial copy); ECO final report -34.02; threshold round +5.1 in its own reading, -8.81 in its final report
+     - slice -1,206.42; top 0 after placement, -2,244 after global routing, -1,664.42 in the base final report, -218.95 in the ECO's, -8.81 in the threshold round's
+     - slice +5.35 (sign-off); top tree with HB4xp67 hold cells -8.6 (u_axi_regs.cfg_rdata[1]), after global routing +5.0 in the repair's reading, ECO repair +9.8 in its own reading, ECO global routing -4.8 (global-route parasitics, trial copy); ECO final report -21.15; threshold round -12.8 in its own reading, -14.27 in its final report (u_crossbar.g_slice[0].credits[0]/SI)
      - top: second placement 270 after 45 rounds, third 5,487 after 20 (BUFx2 hold cells) and 3,262 after 10 (HB4xp67), then 0 with the channel buffers moved and M2 0.40, M4 to M7 0.10; ECO global routing 0 (4 min 6 s; the incremental form had not ended after about three hours)
-     - slice: sign-off passes; top detailed routing 21,568, 5,640, 4,738, 812, 406 ... 2, 2, 1 (six iterations), 0 after iterations 0 to 21
+     - slice: sign-off passes; top detailed routing 21,568, 5,640, 4,738, 812, 406 ... 2, 2, 1 (six iterations), 0 after iterations 0 to 21; ECO 20,329, 5,171, 4,224, 606 ... 2, 0 after iterations 0 to 13 (3 h 47 min)
      - 
      - 
 

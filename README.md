@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in four stages: repair, global routing, detailed routing, final report and GDS, so that a routing stopped at a session's end starts again from the stage before it (commit eb2b894). Its global routing is the base flow's own, from scratch and with the same routing resources: the incremental global routing that the ECO used up to run 36 did not end in about three hours on this placement. With it the ECO's global routing ended with no overflow in 4 min 6 s, and on global-route parasitics read setup -2.1 ps and hold -4.8 ps (run 36, fourth session). The ECO's detailed routing, the threshold round, the views and the top's sign-off have not ended yet. The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
+Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in four stages: repair, global routing, detailed routing, final report and GDS, so that a routing stopped at a session's end starts again from the stage before it (commit eb2b894). Its global routing is the base flow's own, from scratch and with the same routing resources: the incremental global routing that the ECO used up to run 36 did not end in about three hours on this placement. With it the ECO's global routing ended with no overflow in 4 min 6 s, and its detailed routing with no violations after 14 iterations (3 h 47 min on 14 threads). The threshold round on that layout read setup +5.1 ps and hold -12.8 ps in its own session; its final report reads -8.81 ps setup on an input port and -14.27 ps hold at u_crossbar.g_slice[0].credits[0]/SI (run 36, fourth session). So the top misses hold after this ECO and needs one more hold round on the routed database. The top's sign-off on the threshold round's layout was running when this status was written (commit e727050's flow). The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -32,7 +32,7 @@ Release 1.0 is not made yet. After run 35 the RTL and the top's constraints chan
 
 Closed: the specification, interface, integration notes, IR report and review table (`doc/`); the protocol models (`make model`); the RTL of both levels; the self-checking bench (twelve runs, 100% line and branch coverage); the four-state run; the scan shift simulation; the floorplans of both levels; the reset distribution and the slice views against flat timing (run 31); the link unit's message pick (run 32: +4.6 ps internal setup at the top); the clk_cfg tree (run 32); the top's setup with scan_out, the slice clock trunk's slew, the pick leaf's clock slew and the bench's DR-04 premise at the top (run 33).
 
-Open: the top's layout and sign-off with the present RTL and constraints (run 36's base flow is routed with no violations and its ECO repaired; the ECO's repair and global routing are done; its detailed routing, threshold round, views and sign-off have not ended); the slice's sustained rate (`qsc_top:goals:bench_slice_hit_updates_per_cycle`: 0.99217 against 1.0). Also open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top's hold repair on scan inputs (`top_scan_hold`: with the HB cells the tree's repair ends without its buffer limit, not yet through routing and sign-off); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
+Open: the top's layout and sign-off with the present RTL and constraints (run 36's base flow is routed with no violations and its ECO repaired; the ECO and the threshold round are routed with no violations and miss hold by 12.8 to 14.3 ps on their own readings; a hold round and the sign-off are still to come); the slice's sustained rate (`qsc_top:goals:bench_slice_hit_updates_per_cycle`: 0.99217 against 1.0). Also open (`signoff/pending`): flat timing across both levels (`flat_timing`: -9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top, runs 34 and 35); the slice's utilisation on its final layout (60.1% against 56 +- 3%, `slice_floorplan_final`); the hold-buffer share (runs/29_hold_buffers.rst, `slice_cell_count`) and the top's hold repair on scan inputs (`top_scan_hold`: with the HB cells the tree's repair ends without its buffer limit, not yet through routing and sign-off); the macros' typical-only timing and power view, so that every IR and power figure that includes the macros is an estimate (doc/ir_report.rst); mutant survivors (`bench_mutant_survivors`: slice #11 equivalent under the specification, top #8, #29, #90 and slice #105 not visible at the ports); the slice's counter pipeline placement (`slice_pipeline_placement`). Closed in run 34: the top's input-port hold and port skew, the slice's IR drop and the top's DRC.
 
 ## RTL freeze
 
