@@ -101,3 +101,16 @@ Threshold round (``make top-eco-vt``, its choosing and applying sessions on the 
    :width: 240
 
 So the top does not meet hold after this ECO: the threshold round cannot raise a path of a flop and one buffer by 12 to 20 ps. Another hold round on the routed database is needed, with hold buffers on the endpoints left and only their nets routed again. A trial of that form (outside the build: repair_timing -hold with a 10 ps margin on the threshold round's layout, the changed cells' nets' wires removed, global_route -end_incremental -allow_congestion and detailed_route) was started beside the chain, so that the next session knows whether an incremental route ends on the top and how long it takes.
+
+Top sign-off on the threshold round's layout (``signoff run signoff/qsc_top.toml -j 12 --record``, build/signoff/qsc_top, started at 19:41 UTC): when this record was written, every check had ended except levels and drc. slack fails; lock, size, placement, design, structure, grid, parasitics, electrical, crossings, corners, macros, lvs, equiv, exceptions, clocks, constrained, sdc, coverage, bench, power, rtl, gatesim, ir, routing and mutants pass. slack, 25 of 30 items:
+
+- setup func SS: -0.6 ps, upd2_req_data[18] into g_port[2].u_ingress.out_data[18], 1 of 16,694 endpoints;
+- hold func and shift FF: -12.6 ps, g_port[2].u_ingress.out_data[17] into the SI of u_crossbar.g_slice[0].credits[0], 4 of 16,692 endpoints, -25.1 ps in all; the others are the SI of u_statistics.count[59] (-8.6 ps, from u_link_unit.pick_head[334]) and count[92] (-2.9 ps, from pick_head[379]);
+- hold func and shift TT: -2.3 ps, the same credits[0] path, 1 endpoint.
+
+The trial hold round (outside the build, 3 threads) read, on the threshold round's layout with the committed SDC and the flow's extraction, setup +2.9 ps and hold -12.6 ps with the same three SI endpoints below zero. repair_timing -hold with a 10 ps margin changed 47 cells (93 nets, whose wires the resizer had already taken) and left hold at +0.4 ps in its reading. Incremental global routing of those nets ended in 2 s. Detailed routing passed pin access in 11 min and was at 30% of its first iteration with 609 violations at 20:27 UTC, 44 minutes into it: the router works through the whole die even for these nets. No DRT-1231 had appeared by then. The trial had not ended when this record was written.
+
+Not done
+--------
+
+The top is not signed off: sign-off misses setup by 0.6 ps on one input port path and hold by up to 12.6 ps on four scan inputs. Next: a hold round on the routed threshold-round layout as a flow stage of its own (hold buffers on those endpoints and a setup margin on the input port path, only their nets routed again), then its views, sign-off and flat timing. Flat timing (make flat-timing, both modes, both corners) runs in the chain after this sign-off and had not run when this record was written.

@@ -8,7 +8,7 @@ The top after its ECO and threshold round and the slice after its ECO and thresh
 
 ## Status
 
-Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in four stages: repair, global routing, detailed routing, final report and GDS, so that a routing stopped at a session's end starts again from the stage before it (commit eb2b894). Its global routing is the base flow's own, from scratch and with the same routing resources: the incremental global routing that the ECO used up to run 36 did not end in about three hours on this placement. With it the ECO's global routing ended with no overflow in 4 min 6 s, and its detailed routing with no violations after 14 iterations (3 h 47 min on 14 threads). The threshold round on that layout read setup +5.1 ps and hold -12.8 ps in its own session; its final report reads -8.81 ps setup on an input port and -14.27 ps hold at u_crossbar.g_slice[0].credits[0]/SI (run 36, fourth session). So the top misses hold after this ECO and needs one more hold round on the routed database. The top's sign-off on the threshold round's layout was running when this status was written (commit e727050's flow). The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
+Release 1.0 is not made yet. After run 35 the RTL and the top's constraints changed: the AXI4-Lite port now closes at every clk_cfg edge after the logic behind it has taken its reset (commit a3b50c8, test=reset_ports), and the crossings between clk_cfg and clk_core carry a phase error of 50 ps either way at the pins (commit 79f999e). The top has not been laid out to the end with them yet. Run 36 placed it three times with different scan chain tails; the third (commit 5035509), each chain ended at the end of its own part nearest the scan_out pins, reads +19.9 ps after placement (against -74.9 ps with run 35's stitch). Its global routing overflowed in the spine until the hold repair was given the RVT hold cells HB1xp67 to HB4xp67 (commit bbe1ff4: 6,437 hold cells in place of 10,564, the tree's repair no longer stops at its buffer limit) and repair buffers were kept in one channel with more routing resources kept free (commit 591b4ef); it then ended with no overflow. Detailed routing ended with no violations after 22 iterations (4 h 48 min on 14 threads), and the base flow's final report reads -95.94 ps before the ECO. The ECO's repair then read setup +11.5 ps and hold +9.8 ps in its own reading, before routing (runs/36_axi_reset_cfg_phase.rst). The top's ECO now runs in four stages: repair, global routing, detailed routing, final report and GDS, so that a routing stopped at a session's end starts again from the stage before it (commit eb2b894). Its global routing is the base flow's own, from scratch and with the same routing resources: the incremental global routing that the ECO used up to run 36 did not end in about three hours on this placement. With it the ECO's global routing ended with no overflow in 4 min 6 s, and its detailed routing with no violations after 14 iterations (3 h 47 min on 14 threads). The threshold round on that layout read setup +5.1 ps and hold -12.8 ps in its own session; its final report reads -8.81 ps setup on an input port and -14.27 ps hold at u_crossbar.g_slice[0].credits[0]/SI (run 36, fourth session). The top's sign-off on that layout (commit e727050's flow) fails slack alone among the checks that had ended when this status was written (levels and drc were still running): setup -0.6 ps on the input port path upd2_req_data[18] at SS, and hold -12.6 ps at FF on four scan inputs, worst u_crossbar.g_slice[0].credits[0]/SI. So the top needs one more hold round on the routed database. The top's figures in the table below come from runs 34 and 35, on the RTL and constraints before those changes, so they do not describe the present design. The slice's RTL and constraints did not change, and run 36 signed it off again: SIGNOFF PASS (setup +5.19 ps, hold +5.35 ps at FF), as in run 35. Each slice takes 0.99217 updates a cycle under sustained load with alternating banks, not one (pending row, not met). Flat timing failed in run 35 (-9.4 ps setup at SS on scan_out[0], -0.3 ps hold at FF on slice outputs into the top); the top ECO's margins for both are committed and not yet run.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
